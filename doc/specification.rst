@@ -1,0 +1,573 @@
+=============================
+Bolzano-SRCH specification
+=============================
+
+Bolzano-SRCH is the pilot searcher of the hybrid cdma2000 1x and EV-DO
+handset modem. It correlates received chip-x2 samples against the short PN
+code over windows of offset hypotheses, squares and accumulates the coherent
+sums into noncoherent energies, and reports the four strongest peaks of each
+search task to finger management. This release targets IHP SG13G2 at
+117.96 MHz. A sky130hd netlist of the same RTL is synthesized as the
+reference, and both netlists must pass the same testbench with identical
+cycle-by-cycle peak reports and register reads.
+
+The ports, registers and results are specified in the interface
+specification (Bolzano-SRCH interface). This document covers the function,
+the cycle rules, the clocking, and the floorplan.
+
+Levels and parameters
+=====================
+
+The block is implemented flat as one level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - SG13G2 level (placed and routed)
+     - ``srch``, top module ``srch``
+   * - sky130hd reference (synthesized only)
+     - ``srch_sky130``, top module ``srch``
+   * - Core clock
+     - ``clk_core``, 8.477 ns (117.96 MHz, 96 times the chip rate of 1.2288 Mcps)
+   * - Fabric clock
+     - ``hclk``, 20 ns, asynchronous to ``clk_core``
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 40 ns
+   * - Resets
+     - ``rst_core_n`` and ``hresetn``, active low
+   * - ``LANES``
+     - 24, 32 or 40 correlator lanes, default 32
+
+``LANES`` is set by the macro ``SRCH_LANES`` at elaboration. The value is
+read back in the capability register, so software and the testbench never
+assume it.
+
+Time and samples
+================
+
+Each system (1x and EV-DO) has its own sample port, sample buffer and
+system time. Time is counted in half chips. A sample is one byte with I in
+bits 7:4 and Q in bits 3:0, both two's complement. A valid strobe accepts
+one sample. The sample of half-chip time ``2c`` is on time for chip ``c``,
+and the sample ``2c + 1`` is half a chip late. In normal operation one
+sample arrives every 48 core cycles on average. The port accepts a sample
+on any cycle, so a strobe on every cycle is also legal.
+
+Each system keeps a 16-bit write time ``W``, the half-chip time of the next
+sample to be written. ``W`` counts modulo 65,536 half chips, which is the
+short PN period of 32,768 chips. ``W`` is 0 after a core reset.
+``st_1x_load`` (``st_do_load``) loads ``W`` from ``st_1x_time``
+(``st_do_time``). A sample accepted in the same cycle as a load is written
+at the loaded time. Every accepted sample increments ``W``.
+
+The sample of time ``t`` is stored at byte ``t mod 4`` of word
+``(t / 4) mod 1,024`` of the system's sample buffer, so the buffer holds the
+last 4,096 samples (2,048 chips). A word is complete when all four of its
+samples have been written, that is when its word time is below ``W / 4``.
+The array reads complete words only.
+
+A system is primed once 4,096 samples have been written since the last core
+reset or time load. No task of a system starts before it is primed, so no
+pass reads a word that was never written.
+
+Time differences are taken modulo 65,536 and read as signed 16-bit values.
+
+Short PN code
+=============
+
+Both systems use the short PN code pair of period 32,768 chips. Chip ``n``
+of the I code, ``aI(n)``, follows the recurrence
+``aI(n) = aI(n-2) ^ aI(n-6) ^ aI(n-7) ^ aI(n-8) ^ aI(n-10) ^ aI(n-15)``
+(characteristic polynomial x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1), and the
+Q code ``aQ(n) = aQ(n-3) ^ aQ(n-4) ^ aQ(n-5) ^ aQ(n-9) ^ aQ(n-10) ^ aQ(n-11)
+^ aQ(n-12) ^ aQ(n-15)`` (x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 +
+1), for ``n`` from 15 to 32,752. Chips 32,753 to 32,767 are zero. This puts
+the extra zero into the longest run of zeros, which becomes 15 chips long,
+and chip 0 is the chip that follows it. The first fifteen chips, ``a(0)``
+first, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - a(0) ... a(14)
+   * - I
+     - 1 0 1 0 1 0 0 1 0 0 1 1 1 0 1
+   * - Q
+     - 1 0 0 1 1 1 1 0 1 0 1 1 1 0 1
+
+A chip value of 0 maps to +1 and 1 to -1. A pilot with PN offset ``P``
+(0 to 511, in units of 64 chips) uses code chip ``(c - 64 P) mod 32,768`` at
+chip time ``c``.
+
+Search tasks
+============
+
+A task searches one pilot's window for one system. Its parameters come from
+the pilot-set table entry that the task names (see the interface
+specification). They are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Range
+     - Meaning
+   * - ``P``
+     - 0 to 511
+     - PN offset in units of 64 chips
+   * - ``ws``
+     - -512 to 511
+     - window start, a delay in half chips
+   * - ``Wn``
+     - 4 to 512
+     - window length in hypotheses
+   * - ``Nc``
+     - 2 x ``LANES`` to 512 (EV-DO: exactly 96)
+     - coherent interval in chips
+   * - ``Nn``
+     - 1 to 32
+     - number of coherent intervals (rounds) summed noncoherently
+
+Hypothesis ``j`` (0 to ``Wn - 1``) has the delay ``d = ws + j`` half chips.
+Round ``r`` (0 to ``Nn - 1``) starts at chip time ``T(r)``. The coherent
+sums of hypothesis ``j`` in round ``r`` are, for ``i`` from 0 to ``Nc - 1``,
+with ``c = T(r) + i``, ``(I, Q)`` the sample of time ``2c + d`` and
+``(pI, pQ)`` the pilot's code chip at ``c``::
+
+   yI = I * pI + Q * pQ
+   yQ = Q * pI - I * pQ
+   sI = sI + yI      starting from 0 at i = 0
+   sQ = sQ + yQ
+
+The sums are 14-bit two's complement values and need no saturation. A chip
+adds at most 16 in magnitude, but reaching 16 needs both code chips at -1,
+and over any 512 consecutive chips of the short code the largest possible
+magnitude of either sum is 7,730, below 8,191. The energy of the round is
+``sI * sI + sQ * sQ``, and the hypothesis energy ``E(j)`` is the sum over the
+rounds, a 32-bit unsigned value that cannot overflow at ``Nn = 32``
+(32 x 2 x 8,191 squared is below 2 to the 32nd).
+
+A task reports the four largest energies of its window, in order of falling
+energy. Of two equal energies the hypothesis with the smaller ``j`` ranks
+first. Each reported peak carries its energy and its delay ``d``.
+
+A task whose parameters are out of range is not run. It is counted as
+invalid, raises the ``TASK_INVALID`` interrupt source and leaves no report.
+
+Round timing of 1x tasks
+------------------------
+
+The rounds of a 1x task are consecutive: ``T(r) = t0 + r Nc``. The start
+``t0`` is a multiple of 64 chips chosen when the task is admitted, from the
+write time ``W`` at that cycle. The task's data run from the half-chip time
+``lo = 2 t0 + ws`` to ``hi = 2 (t0 + Nc Nn) + ws + nseg LANES + 2``
+(exclusive), where ``nseg = ceil(Wn / LANES)`` is the number of segments.
+
+- Full rate: ``t0`` is the largest multiple of 64 chips for which every word
+  up to ``hi`` is complete and ``lo >= W - 3,584``. All data are then in the
+  buffer, and the task runs without waiting. This is the case when
+  ``Nc Nn + (nseg LANES) / 2`` is at most about 1,728 chips.
+- Paced: where no such ``t0`` exists, ``t0`` is the smallest multiple of 64
+  chips with ``lo >= W - 3,584``, and each pass waits until its own data are
+  complete. The task then advances at the rate of the arriving samples, one
+  round of ``Nc`` chips for every ``Nc`` chips of samples (96 ``Nc`` cycles
+  in real time), so its rate is ``nseg Nc`` busy cycles for every ``96 Nc``
+  cycles.
+
+The limit of 3,584 half chips leaves 512 half chips of the buffer as a
+margin, so no word that a task reads is overwritten before it is read, at
+full rate or paced (a full-rate task reads its oldest word of round ``r``
+before the writer has advanced by ``2 r Nc``).
+
+Round timing of EV-DO tasks
+---------------------------
+
+EV-DO pilots are transmitted in bursts of 96 chips at the centre of every
+half slot of 1,024 chips. Half slot ``k`` (0 to 31) starts at chip time
+``1,024 k``, and its burst runs from ``1,024 k + 464`` to ``1,024 k + 559``.
+EV-DO tasks run in batches. When no EV-DO batch is in flight, the
+dispatcher admits EV-DO tasks from the head of the EV-DO queue while their
+windows add up to at most 512 hypotheses, a result slot is free for each,
+and at most 16 tasks are in the batch. Each task gets a contiguous region of
+``Wn`` context entries. The batch's first burst ``b0`` is the first burst
+that starts at or after chip ``W / 2`` at admission, and round ``r`` of every
+task of the batch integrates burst ``b0 + r``, so ``Nc`` is 96 and
+``T(r) = 1,024 (b0 + r) + 464``.
+
+Round ``r`` of the batch becomes ready when every word up to the largest
+``hi`` of its tasks is complete. The ready round takes the array at the
+next pass boundary of the running 1x task. Its passes run back to back,
+task after task in admission order, and the 1x task then resumes with its
+next pass. A task with ``Nn`` rounds takes part in rounds 0 to ``Nn - 1``
+only. The batch ends when its last task has finished, and the next batch can
+then be admitted.
+
+Array pipeline
+==============
+
+A segment is ``LANES`` consecutive hypotheses of a window. A pass is one
+segment integrated over one round. The dispatcher runs the passes of a task
+round by round, segment 0 first. Each segment's partial energies wait in
+the system's context SRAM between rounds. In the last segment, lanes beyond
+the window's end are masked: they neither read nor write the context SRAM
+and never reach the sorter.
+
+Delay line and lanes
+--------------------
+
+Each cycle the delay line advances one chip. Two new samples enter, every
+tap moves by two, and lane ``k`` sees the sample ``k`` half chips after lane
+0, while all lanes share the current code chip pair. The delay line has a
+current set of ``LANES`` taps and a shadow set. The sample buffer's read
+port is needed only on every second cycle during a pass, since a word holds
+two chips, so the other cycles fill the shadow taps for the next pass. The
+second PN generator is jumped to the next pass's code chip meanwhile. At the
+last chip of a pass the shadow taps and generator become current, and a
+control tag travelling with the data tells every lane to move its sums into
+its dump registers and restart from zero. Back-to-back passes therefore cost
+no cycles.
+
+A pass needs ``LANES + 2 Nc`` samples, which are read as at most
+``(LANES + 2 Nc) / 4 + 2`` words. The prefill of the next pass needs at most
+``LANES / 4 + 2`` read slots and a PN jump of at most 20 cycles, both within
+the ``Nc >= 2 LANES`` cycles of the current pass. When the next pass is
+given to the array less than 24 cycles before the current pass ends, or
+while the array is idle, the array idles until the prefill and jump are done
+(at most 24 cycles).
+
+Each lane despreads one sample per cycle and adds the result to its 14-bit
+sums ``sI`` and ``sQ`` in a loop that closes in one cycle.
+
+Funnel, squarer and context memory
+----------------------------------
+
+All lanes dump on the same cycle. The funnel drains the dump registers in
+lane order, one lane every two cycles. In its first cycle it copies the
+lane's ``sI`` and ``sQ`` together into a holding register, so a dump that
+follows ``2 LANES`` cycles later never overwrites a sum before it is
+squared. One 14 x 14 bit squarer, pipelined over two stages, forms ``sI``
+squared in the first cycle and ``sQ`` squared in the second.
+
+The single port of each context SRAM reads on the even cycles and writes on
+the odd cycles of a free-running phase counter. A drain starts on the next
+read slot, so at odd ``Nc`` it starts one cycle late and never puts a read
+and a write on the port in one cycle. A round of dumps takes ``2 LANES``
+cycles plus the write tail, which is why ``Nc`` must be at least two chips
+per lane. The first round writes the energy without reading the entry,
+later rounds read, add and write it back, and the last round sends the sum
+to the sorter instead of writing it. A read and the write of the same entry
+lie at most seven cycles apart, and the same entry is read again only in the
+next round of the same task, at least ``Nc`` cycles later. So the context
+needs no bypass, between passes, tasks and systems alike.
+
+Sorter and results
+------------------
+
+The sorter keeps one set of four peaks for each system, selected by the
+system tag that travels with the dumps, so a preempted 1x task keeps its
+partial top four while an EV-DO round runs. A new energy enters a set only
+if it is strictly larger than an entry, which gives the tie rule above.
+After the last hypothesis of a task the sorter writes the four peaks to the
+task's result slot (four entries of the result SRAM) and clears the set.
+
+Result slots are reserved at admission. The result SRAM holds 64 slots of
+four entries. A task is admitted only with a free slot, and its slot is
+freed when the last beat of its report has been accepted on the peak link.
+With no free slot, tasks wait in their queues, so no peak is overwritten
+before it has been sent.
+
+Peak reports
+------------
+
+A finished task's report is five beats on the ``pk_`` link: a header and
+the four peaks in rank order (formats in the interface specification). Of
+several finished tasks, the one in the lowest slot is sent first. The link
+sends one beat per cycle while ``pk_ready`` is high.
+
+Scheduling
+==========
+
+Queues
+------
+
+The task-queue SRAM holds one circular queue of 128 entries for each system,
+so a 1x task never waits behind an EV-DO task. A queue entry names a
+pilot-set table entry. The task's parameters are read from the table when
+the task is admitted, so a table write after the push but before admission
+takes effect.
+
+Sweeper
+-------
+
+The sweeper visits the 64 table entries in index order and pushes one task
+for each visited entry into the queue of the entry's system. A sweep visits
+every enabled entry of the active set. Every ``CAND_EVERY``-th sweep also
+visits the enabled entries of the candidate set, and every ``NBR_EVERY``-th
+sweep visits the next enabled neighbor, in round-robin order. While the
+queue that a push needs is full, the sweeper waits. A new sweep starts as
+soon as the previous one ends, so with the sweeper enabled both queues stay
+full.
+
+Dispatcher
+----------
+
+The dispatcher keeps at most one 1x task and one EV-DO batch in flight. It
+admits a 1x task when none is in flight, the 1x queue is not empty, the 1x
+system is primed and a result slot is free. It hands the array one pass
+ahead, so the next pass is known while the current one runs. A ready EV-DO
+round has priority over the 1x task's next pass. A preempted 1x task keeps
+its partial energies in its context SRAM, its partial top four in the
+sorter's 1x set, and its round and segment counters in the dispatcher.
+
+Throughput
+----------
+
+At full occupancy ``LANES`` hypotheses advance one chip per cycle, which is
+96 ``LANES`` hypotheses in real time (3,072 at 32 lanes). The testbench's
+sustained workload measures ``realtime_hypotheses``, the hypothesis-chips of
+all finished tasks (``Wn Nc Nn`` each) times 96, over the cycles from the
+first push to the last report. Its ratio to 96 ``LANES`` must be at least
+0.95.
+
+Clocking, reset and test
+========================
+
+The core domain holds everything but the AHB slave. The crossing carries
+each access by a request toggle and an acknowledge toggle, with the address
+and data held in the fabric domain while the request is open. Each toggle
+passes a three-flop synchronizer, and the interrupt a two-flop one. Read
+data are held in the core domain while the acknowledge is open and are
+sampled by the AHB slave only after the acknowledge has been synchronized.
+
+Each reset is asserted asynchronously. ``rst_core_n`` is released through a
+two-flop reset synchronizer on ``clk_core``. ``hresetn`` resets the AHB
+slave's address-phase and response logic directly. Its release must meet
+the recovery and removal times at ``hclk``, as the AHB-Lite protocol
+requires, so the slave answers in the first cycle after the reset ends.
+
+Each domain sees the other's reset through a two-flop synchronizer, which
+is used as a synchronous clear of that domain's end of the crossing: its
+toggle, its synchronizer stages and its read-data hold. A toggle that a
+reset clears reaches the other side through three synchronizer flops and
+one detection cycle, so the synchronous clear, at most three cycles after
+the reset asserts, always arrives first. A reset of one side therefore never
+replays the last access nor invents one, and nothing goes metastable in the
+running domain.
+
+``test_mode`` bypasses the reset synchronizers and holds the memory enables
+of every macro inactive. Clock gates (``sg13g2_slgcp_1``, sky130
+``sdlclkp``) stop the lanes in groups of eight, the shadow taps, the energy
+unit, the sorter and the register banks when idle. Their test enable is
+``scan_en``.
+
+Full scan has eight chains on ``clk_core``, balanced within 10%, and one on
+``hclk``. No chain mixes domains or ends on a synchronizer's first stage. In
+``shift`` the constraints hold ``scan_en`` and ``test_mode`` at 1, and in
+``func`` at 0.
+
+Reset of one domain
+-------------------
+
+A core reset alone stops all tasks, clears the queue pointers, the sweeper,
+the lanes, the sorter, the result slots and the peak link, and clears
+``pk_valid`` and ``dec_out_valid``. The pilot-set table keeps its contents,
+since it is a memory, but ``W`` returns to 0 and both systems must prime
+again. The AHB slave answers ERROR to an access in flight when the core
+reset asserts, and to every access until the core domain has been released
+and the fabric domain has seen the release.
+
+A fabric reset alone leaves the tasks running. An access whose request has
+been taken by the core before the synchronous clear arrives is carried out
+once. Otherwise it is dropped. In both cases it is never repeated.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - SG13G2 macro
+     - Count
+     - sky130 reference
+     - Use
+   * - Sample buffers
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 4
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - A writes samples, B reads for the array
+   * - Context, one per system
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2
+     - sky130_sram_2kbyte_1rw1r_32x512_8, port 0
+     - read-modify-write
+   * - Results
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 1
+     - two sky130_sram_1kbyte_1rw1r_32x256_8
+     - sorter writes, reports and software read
+   * - Pilot-set table
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - two sky130_sram_1kbyte_1rw1r_32x256_8
+     - software writes, sweeper and dispatcher read
+   * - Task queue
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - pushes and pops, two circular queues
+
+Every memory wrapper has a read latency of two cycles from the request, and
+registers the macro's output in flops at its pins. The request is presented
+to the macro straight from the requester's flops. The SG13G2 macros deliver
+data 5.1 to 6.9 ns after the clock at the slow corner, and the sky130 ones
+after the falling edge, so both wrappers meet the same latency. ``A_DLY``
+and ``B_DLY`` are tied high and the BIST inputs inactive.
+
+The SG13G2 macros' inputs need 0.7 to 1.0 ns of hold at the slow corner,
+more than a flop's clock-to-output, so their clock pins are fed early, 0.75
+to 1.6 ns ahead of the registers' mean clock arrival. The lower bound covers
+the macros' hold, and the upper bound keeps hold at the capture flops at the
+fast corner.
+
+Unit boundaries
+===============
+
+The dispatcher hands passes to the array over a valid and ready interface.
+The array takes a pass descriptor while it runs the pass before, and raises
+``task_done`` with the slot and system once the sorter has written a task's
+peaks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pass_valid``, ``pass_ready``
+     - 1, 1
+     - handshake; the array holds at most one pass besides the running one
+   * - ``pass_system``
+     - 1
+     - 0 for 1x, 1 for EV-DO
+   * - ``pass_time``
+     - 16
+     - half-chip time of lane 0's first sample, ``2 T(r) + ws + s LANES``
+   * - ``pass_pn``
+     - 15
+     - code chip of the first chip, ``(T(r) - 64 P) mod 32,768``
+   * - ``pass_nc``
+     - 10
+     - ``Nc``
+   * - ``pass_lanes``
+     - 6
+     - lanes in use, 1 to ``LANES``
+   * - ``pass_ctx_base``
+     - 9
+     - context entry of lane 0
+   * - ``pass_delay``
+     - 11
+     - delay ``d`` of lane 0, signed
+   * - ``pass_first``, ``pass_last``, ``pass_end``
+     - 1, 1, 1
+     - first round, last round, last segment of the task
+   * - ``pass_slot``
+     - 6
+     - result slot
+   * - ``task_done``, ``task_done_slot``, ``task_done_system``
+     - 1, 6, 1
+     - pulse after the peaks are in the result SRAM
+   * - ``res_wr_en``, ``res_wr_addr``, ``res_wr_data``
+     - 1, 8, 48
+     - sorter write to the result SRAM, which always wins the port
+
+The memory wrappers have these ports, all on ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Ports
+   * - ``srch_sram_2p512x32``
+     - ``clk``, ``test_mode``, ``wr_en``, ``wr_addr[8:0]``, ``wr_mask[3:0]`` (bytes), ``wr_data[31:0]``, ``rd_en``, ``rd_addr[8:0]``, ``rd_data[31:0]``
+   * - ``srch_sram_1p512x32``, ``srch_sram_1p256x48``, ``srch_sram_1p64x64``, ``srch_sram_1p256x32``
+     - ``clk``, ``test_mode``, ``en``, ``we``, ``addr``, ``wdata``, ``rdata``
+
+``rd_data`` (``rdata``) is valid in the second cycle after the read request
+and holds until the next read's data arrive. ``srch_clock_gate`` has
+``clk``, ``enable``, ``test_enable`` and ``gated_clk``. ``srch_sync`` has
+``clk``, ``rst_n``, ``d`` and ``q``, with the stage count as parameter
+``STAGES``. ``srch_reset_sync`` has ``clk``, ``rst_n_in``, ``test_mode`` and
+``rst_n_out``.
+
+Floorplan
+=========
+
+The outline is a 1.6:1 rectangle at 52% starting utilization of the core,
+macros included. The nine macros cover 932,868 um2. The first synthesis
+sets the outline, which is frozen with the RTL.
+
+.. code-block:: text
+
+                   north: AHB pins, hclk, hresetn, irq
+   +---------------------------+-----------------------+------+--------------+
+   | SB 1x A (R0)              | pilot-set table (R0)  | AHB  | task q. (R0) |
+   |~~~~~~~ 1x pin channel ~~~~|  scheduler, registers, PN generators         |
+   | SB 1x B (MX)              |                                              |
+   +---------------------------+   delay line -> lanes (rows of 8)           | dec_out
+   | spine: dec_in, stage 1 -> |   ------------------------------> stage 2   | (east)
+   +---------------------------+                                              |
+   | SB EV-DO B (R0)           |   funnel, squarer, RMW     | results (R0)    |
+   |~~~~~ EV-DO pin channel ~~~|                            | sorter, report  | pk_ (east)
+   | SB EV-DO A (MX)           | context 1x (MX) | context DO (MX) |          |
+   +---------------------------+-----------------+------------------+--------+
+     smp_ pins at the mouths of the pin channels on the west side
+                   south: clk_core, rst_core_n, st_, test and scan
+
+The four sample buffers form the west column as two facing pairs. Their
+pins face a shared channel of about 80 um that holds the read capture flops,
+the write registers and the tie cells, and the ``smp_`` pins enter at that
+channel's west mouth. The spine between the pairs carries the soft-symbol
+bus, so the bus never needs Metal5 over a macro. The array sits east of the
+column, the context SRAMs face it from the south edge, and the pilot-set
+table and task queue face the scheduler from the north edge, with the AHB
+pins between them. The result SRAM faces the sorter and the peak link in the
+south-east. Every macro is R0 or MX with its pins toward the logic, never
+rotated, and has a 20 um halo.
+
+Power grid
+==========
+
+Standard-cell rails on Metal1 are joined by vertical TopMetal1 straps.
+Metal5 straps run horizontally over every macro and cross its Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and across the logic where the
+drop needs them. The block's supply pins are the TopMetal1 straps, which the
+chip joins from TopMetal2. No wire of the block uses TopMetal2. Static drop
+must stay within 3% of the supply on each rail, with the pins as the only
+sources.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Lane loop
+     - one cycle: 6-bit despread and 14-bit add
+   * - Macro read to capture flop
+     - 8.477 - 6.95 (2P at slow with 5% derate) - 0.25 uncertainty - 0.29 setup, about 1.0 ns plus the early macro clock
+   * - Macro clock ahead of the registers
+     - 0.75 to 1.6 ns
+   * - Squarer
+     - 14 x 14 bits over two stages
+   * - Soft-symbol stage 1 to stage 2
+     - about 2.2 mm in one cycle, buffered on Metal3 and Metal5
+   * - Delay-line and PN fan-out
+     - registered tree, no net driving more than eight lanes
+
+Port budgets count from the mean clock arrival at the registers.
