@@ -287,8 +287,8 @@ AHB-Lite slave
 The slave decodes ``haddr[15:0]``. It accepts single and burst transfers of
 32 bits with ``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ. BUSY and IDLE
 transfers get a zero-wait OKAY. Every accepted transfer crosses to the core
-domain, so its data phase has wait states (``hreadyout`` low), typically 4 to
-6 ``hclk`` cycles. ERROR is the two-cycle AHB-Lite response: ``hresp`` high
+domain, so its data phase has wait states (``hreadyout`` low), 5 to 7 ``hclk``
+cycles. ERROR is the two-cycle AHB-Lite response: ``hresp`` high
 with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. A
 transfer is answered with ERROR, and has no effect, when:
 
@@ -548,10 +548,11 @@ idle cycles.
 
 A sample write and a read of the same word of a sample buffer never meet,
 since passes read complete words only. A register push and a sweeper push to
-the same queue in one cycle are both carried out, the register push first. A
-register push to a full queue is dropped and raises ``PUSH_DROPPED``. A pop
-and a push on one queue in one cycle are both carried out, and an empty
-queue is not popped in that cycle. A table write and a dispatcher read of the
+the same queue in one cycle are both carried out, the register push first
+and the sweeper push in a later cycle. A register push to a full queue is
+dropped and raises ``PUSH_DROPPED``. A pop and a push on one queue that
+meet are both carried out in priority order, and an empty queue is not
+popped. A table write and a dispatcher read of the
 same entry in one cycle: the write goes first and the dispatcher reads the
 new entry. A result slot is never read by a report while the sorter writes
 it, since a slot is reported only after its four writes. Software can read a
@@ -561,8 +562,11 @@ Resets
 ======
 
 ``rst_core_n`` is asserted asynchronously and released through a two-flop
-synchronizer. Edges are counted from the first rising edge of the clock
-after the reset input rises.
+synchronizer. ``hresetn`` is asserted asynchronously and released
+synchronously to ``hclk``. Each reset must stay low for at least one full
+``hclk`` cycle, so that the other domain's synchronizer sees it. Edges are
+counted from the first rising edge of the clock after the reset input
+rises.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +588,7 @@ after the reset input rises.
      - an address phase at the first ``hclk`` edge after ``hresetn`` rises is taken, and answered with ERROR while the crossing is not ready. Accesses are carried out from the third ``hclk`` edge
    * - AHB, ``rst_core_n`` low
      - the access in flight and all new ones are answered with ERROR
-     - accesses whose address phase comes three ``hclk`` cycles after the core domain's release (its third ``clk_core`` edge) are carried out
+     - the core holds its ready state low for 16 ``clk_core`` cycles after its own release, so accesses are answered with ERROR up to at least the 8th ``hclk`` edge after ``rst_core_n`` rises and carried out from the 14th. Between them the outcome depends on the phase of the clocks
 
 An access is carried out exactly once or not at all. Under ``hresetn``
 alone, an access whose request toggle the core has taken before the

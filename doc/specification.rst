@@ -355,7 +355,10 @@ reset clears reaches the other side through three synchronizer flops and
 one detection cycle, so the synchronous clear, at most three cycles after
 the reset asserts, always arrives first. A reset of one side therefore never
 replays the last access nor invents one, and nothing goes metastable in the
-running domain.
+running domain. The core holds its ready state low for 16 cycles after its
+own reset ends, so the fabric domain sees even the shortest core reset and
+drops its toggle before the core takes a request again. Each reset must
+stay low for at least one full ``hclk`` cycle.
 
 ``test_mode`` bypasses the reset synchronizers and holds the memory enables
 of every macro inactive. Clock gates (``sg13g2_slgcp_1``, sky130
