@@ -38,11 +38,13 @@ The block is implemented flat as one level.
    * - Resets
      - ``rst_core_n`` and ``hresetn``, active low
    * - ``LANES``
-     - 24, 32 or 40 correlator lanes, default 32
+     - 24, 32 or 40 correlator lanes, 24 in this release
 
-``LANES`` is set by the macro ``SRCH_LANES`` at elaboration. The value is
-read back in the capability register, so software and the testbench never
-assume it.
+``LANES`` is set by the macro ``SRCH_LANES`` at elaboration, and the value is
+read back in the capability register. The first synthesis of the full design
+at 32 lanes gave 55,279 SG13G2 cells, far above the planned 31,000, and 24
+lanes comes nearest to the plan, so this release has 24 lanes. The RTL and
+the testbench also run at 32 and 40 lanes.
 
 Time and samples
 ================
@@ -326,7 +328,7 @@ Throughput
 ----------
 
 At full occupancy ``LANES`` hypotheses advance one chip per cycle, which is
-96 ``LANES`` hypotheses in real time (3,072 at 32 lanes). The testbench's
+96 ``LANES`` hypotheses in real time (2,304 at 24 lanes). The testbench's
 sustained workload measures ``realtime_hypotheses``, the hypothesis-chips of
 all finished tasks (``Wn Nc Nn`` each) times 96, over the cycles from the
 first push to the last report. Its ratio to 96 ``LANES`` must be at least

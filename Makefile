@@ -1,0 +1,124 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+BUILD ?= build
+NUM_CORES ?= 8
+SRCH_LANES ?= 24
+
+RTL_SG13G2 ?= $(sort $(wildcard rtl/*.sv rtl/ihp/*.sv))
+RTL_SKY130 ?= $(sort $(wildcard rtl/*.sv rtl/sky130/*.sv))
+
+export BUILD_DIR := $(abspath $(BUILD))
+export SRCH_LANES
+export RTL_SG13G2 := $(abspath $(RTL_SG13G2))
+export RTL_SKY130 := $(abspath $(RTL_SKY130))
+
+stamps := $(BUILD_DIR)/stamps
+
+# A stage is redone when the digest of its inputs changes, whatever their
+# dates, because each stamp is named after that digest.
+digest = $(firstword $(shell (echo '$(2)'; cat $(sort $(1)) /dev/null) | sha1sum))
+stamp = mkdir -p $(stamps) && rm -f $(stamps)/$(1).* && touch $(stamps)/$(1).$(2)
+
+.PHONY: all platform synth synth-sky130 floorplan place cts route final clean
+all: place synth-sky130
+
+# platform
+
+stock_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
+sram_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+platform_dir := $(BUILD_DIR)/platform/ihp-sg13g2
+sg13g2_macros := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+macro_views := $(foreach macro,$(sg13g2_macros),$(sram_kit)/lef/$(macro).lef $(sram_kit)/gds/$(macro).gds \
+  $(wildcard $(sram_kit)/lib/$(macro)_*.lib))
+platform_inputs := $(shell find $(stock_platform) -type f) $(macro_views) \
+  flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl
+platform_hash := $(call digest,$(platform_inputs),$(platform_dir))
+
+platform: $(stamps)/platform.$(platform_hash)
+$(stamps)/platform.$(platform_hash):
+	rm -rf $(platform_dir)
+	mkdir -p $(dir $(platform_dir))
+	cp -r $(stock_platform) $(platform_dir)
+	cp $(filter %.lef,$(macro_views)) $(platform_dir)/lef/
+	cp $(filter %.gds,$(macro_views)) $(platform_dir)/gds/
+	cp $(filter %.lib,$(macro_views)) $(platform_dir)/lib/
+	cp flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl $(platform_dir)/
+	$(call stamp,platform,$(platform_hash))
+
+# sg13g2 block
+
+srch_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/srch/config.mk) WORK_HOME=$(BUILD_DIR)/srch NUM_CORES=$(NUM_CORES)
+srch_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/base
+constraints := $(sort $(wildcard flow/constraints/*.sdc))
+
+synth_hash := $(call digest,$(RTL_SG13G2) flow/srch/config.mk $(constraints),$(platform_hash) $(NUM_CORES) $(SRCH_LANES))
+floorplan_hash := $(call digest,$(addprefix flow/scripts/,floorplan.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_replace.tcl),$(synth_hash))
+place_hash := $(call digest,flow/scripts/scan_stitch.tcl,$(floorplan_hash))
+cts_hash := $(call digest,flow/scripts/post_cts.tcl,$(place_hash))
+route_hash := $(call digest,flow/scripts/global_route.tcl,$(cts_hash))
+final_hash := $(call digest,,$(route_hash))
+
+synth: $(stamps)/srch-synth.$(synth_hash)
+$(stamps)/srch-synth.$(synth_hash): $(stamps)/platform.$(platform_hash)
+	$(srch_flow) do-yosys-canonicalize do-yosys do-1_synth
+	$(call stamp,srch-synth,$(synth_hash))
+
+floorplan: $(stamps)/srch-floorplan.$(floorplan_hash)
+$(stamps)/srch-floorplan.$(floorplan_hash): $(stamps)/srch-synth.$(synth_hash)
+	$(srch_flow) do-floorplan
+	$(call stamp,srch-floorplan,$(floorplan_hash))
+
+place: $(stamps)/srch-place.$(place_hash)
+$(stamps)/srch-place.$(place_hash): $(stamps)/srch-floorplan.$(floorplan_hash)
+	$(srch_flow) do-place
+	cp $(srch_results)/3_place.odb $(BUILD_DIR)/srch/placed.odb
+	cp $(srch_results)/3_place.sdc $(BUILD_DIR)/srch/placed.sdc
+	$(call stamp,srch-place,$(place_hash))
+
+cts: $(stamps)/srch-cts.$(cts_hash)
+$(stamps)/srch-cts.$(cts_hash): $(stamps)/srch-place.$(place_hash)
+	$(srch_flow) do-cts
+	$(call stamp,srch-cts,$(cts_hash))
+
+route: $(stamps)/srch-route.$(route_hash)
+$(stamps)/srch-route.$(route_hash): $(stamps)/srch-cts.$(cts_hash)
+	$(srch_flow) do-route
+	$(call stamp,srch-route,$(route_hash))
+
+final: $(stamps)/srch-final.$(final_hash)
+$(stamps)/srch-final.$(final_hash): $(stamps)/srch-route.$(route_hash)
+	$(srch_flow) do-final
+	$(call stamp,srch-final,$(final_hash))
+
+# sky130hd reference, synthesized only
+
+sky130_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/srch_sky130/config.mk) WORK_HOME=$(BUILD_DIR)/srch_sky130 NUM_CORES=$(NUM_CORES)
+sky130_hash := $(call digest,$(RTL_SKY130) flow/srch_sky130/config.mk $(constraints),$(NUM_CORES) $(SRCH_LANES))
+
+synth-sky130: $(stamps)/srch_sky130-synth.$(sky130_hash)
+$(stamps)/srch_sky130-synth.$(sky130_hash):
+	$(sky130_flow) do-yosys-canonicalize do-yosys do-1_synth
+	$(call stamp,srch_sky130-synth,$(sky130_hash))
+
+# checks
+
+.PHONY: check-floorplan check-floorplan-case
+check-floorplan: place
+	SRCH_DB=$(BUILD_DIR)/srch/placed.odb SRCH_CONFIG=flow/srch/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The check must reject a macro turned R90.
+check-floorplan-case: place
+	SRCH_DB=$(BUILD_DIR)/srch/placed.odb SRCH_BAD_DB=$(BUILD_DIR)/srch/rotated_macro.odb \
+	  openroad -exit -no_init -no_splash tests/cases/rotated_macro.tcl
+	if SRCH_DB=$(BUILD_DIR)/srch/rotated_macro.odb SRCH_CONFIG=flow/srch/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a rotated macro"; exit 1; fi
+
+clean:
+	rm -rf $(BUILD_DIR)/srch $(BUILD_DIR)/srch_sky130 $(BUILD_DIR)/platform $(stamps)
+
+include mk/checks.mk

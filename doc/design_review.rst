@@ -1,0 +1,142 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, for faults in ordinary operation, at limits, at errors and at
+mode changes, and against its budgets. A second reading of the plan followed
+(findings C1 to C6), and the specification added one finding of its own
+(R9). Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are the runs
+of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After an odd number of accesses the request toggle is 1. A reset of
+       one domain alone clears that side's copy of the toggle, and after
+       release the other side sees a request and repeats the held access
+       (a second task push), or performs one at the reset address.
+     - serious
+     - Both ends of the toggle pair are cleared when either domain is
+       reset. The slave answers ERROR to the access in flight and until both
+       sides are released.
+     - ``core_reset``, ``fabric_reset``
+   * - R2
+     - A 1x task with ``Nn = 1`` sends every energy to the sorter. A burst
+       preempts it, and the EV-DO energies enter the same four entries, so
+       one report carries the other system's peaks.
+     - serious
+     - One set of four peaks for each system, selected by the system tag
+       that travels with the dumps.
+     - ``preempt``, ``workload``
+   * - R3
+     - One in-order queue holds two multi-burst EV-DO tasks ahead of 1x
+       tasks. The second cannot be admitted or passed, so the array idles
+       for most of each half slot (rate near 0.36).
+     - serious
+     - One circular queue for each system, and EV-DO tasks admitted as a
+       batch that runs back to back on each burst.
+     - ``workload`` (throughput figure)
+   * - R4
+     - An EV-DO round triggered by the end of the burst waits for its late
+       segments, whose samples arrive up to 256 chips later, and holds the
+       1x task suspended (rate capped near 0.77).
+     - serious
+     - A round becomes ready only when every word that it needs is
+       complete, and preempts the 1x task only then.
+     - ``windows`` (centred 512-hypothesis window), assertion on the
+       stream's word range
+   * - R5
+     - At ``Nc = 2 LANES + 1`` the next round's first context read falls on
+       the cycle of the previous round's last write.
+     - serious
+     - Reads on even and writes on odd cycles of a free-running phase. A
+       drain starts on the next read slot.
+     - ``nc_edges``, assertion that the context port never reads and
+       writes in one cycle
+   * - R6
+     - A 512-hypothesis window at ``Nc = 512``, ``Nn = 8`` spans 4,352
+       chips of a 2,048-chip buffer, so the task stalls for most of its
+       time.
+     - serious
+     - The specification gives the full-rate region and the paced rate.
+       The throughput workload lies inside the region.
+     - ``paced`` (rate against the model), ``workload``
+   * - R7
+     - The delay line had 32 taps while ``LANES`` can be 40.
+     - minor
+     - The tap count is ``LANES``.
+     - short runs at 24 and 40 lanes
+   * - R8
+     - The macro read and hold budgets were overstated (1.0 ns left after a
+       2P read at the slow corner, and 0.7 to 1.0 ns of macro input hold).
+     - minor
+     - The macros' clock pins are fed 0.75 to 1.6 ns ahead of the registers'
+       mean arrival.
+     - placed and routed timing at both corners
+   * - R9
+     - The plan saturates the 14-bit lane sums at 8,191, but over any 512
+       chips of the short code neither sum can exceed 7,730 in magnitude.
+       The saturation could never act and would leave dead logic and an
+       unreachable branch.
+     - minor
+     - The lanes keep plain 14-bit sums without saturation, as the 32-bit
+       energy already has none.
+     - model self-test (largest sum over every 512-chip window)
+   * - C1
+     - At ``Nc = 2 LANES`` with a dump visible on an odd cycle, the last
+       lane's Q sum is read two cycles after its I sum, in the cycle in
+       which the next dump replaces it.
+     - serious
+     - The funnel copies a lane's I and Q sums together into a holding
+       register in the lane's first drain cycle.
+     - ``nc_edges``
+   * - C2
+     - ``hresetn`` alone clears both core flops of the toggle pair
+       asynchronously through different delays, so the running core can
+       sample a difference as a new request and repeat the last write.
+     - serious
+     - Each domain takes the other's reset through a two-flop
+       synchronizer as a synchronous clear, and a toggle needs three
+       synchronizer flops and a detection cycle, so the clear always wins.
+     - ``fabric_reset``, ``core_reset``
+   * - C3
+     - With the slave held in reset by its synchronizer after ``hresetn``
+       rises, the first NONSEQ transfer is either lost with OKAY or hangs
+       the bus.
+     - serious
+     - The address-phase and response logic is reset by ``hresetn``
+       directly, with a timed synchronous release, and answers ERROR until
+       the crossing is ready.
+     - ``fabric_reset`` (access in the first cycle after release)
+   * - C4
+     - With ``pk_ready`` held low, the 256-entry result memory fills after
+       64 tasks and the next task overwrites peaks not yet sent.
+     - serious
+     - A result slot is reserved at admission and freed when the report's
+       last beat is taken. Tasks wait while no slot is free.
+     - ``backpressure``
+   * - C5
+     - At 24 or 40 lanes a 512-hypothesis window needs 528 or 520 context
+       entries, so an EV-DO task never fits, and a 1x task's surplus lanes
+       wrap onto entries 0 to 7.
+     - serious
+     - Lanes beyond the window's end are masked from the context and the
+       sorter, and EV-DO context is allocated by hypotheses.
+     - ``windows``, short runs at 24 and 40 lanes
+   * - C6
+     - A 64-bit table entry written as two 32-bit words can be read by the
+       sweeper between them, and a result's energy and delay can come from
+       two searches.
+     - serious
+     - The low word is staged and the high word writes all 64 bits. A
+       low-word or energy read latches the other half for the next read.
+     - ``collide``

@@ -1,0 +1,77 @@
+srch_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD_DIR ?= $(srch_root)/build
+SRCH_LANES ?= 24
+RTL_SG13G2 ?= $(sort $(wildcard $(srch_root)/rtl/*.sv $(srch_root)/rtl/ihp/*.sv))
+
+export DESIGN_NAME = srch
+export DESIGN_NICKNAME = srch
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(BUILD_DIR)/platform/ihp-sg13g2
+export SRCH_SCRIPTS = $(srch_root)/flow/scripts
+export SRCH_SDC = $(srch_root)/flow/constraints/srch_flow.sdc
+
+# corners and macros
+srch_macros = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(srch_macros),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(srch_macros),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(srch_macros),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(foreach macro,$(srch_macros),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(srch_macros),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(srch_macros),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+# synthesis
+# Mapping is done against the slow corner, where the block is signed off.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(RTL_SG13G2)
+export VERILOG_DEFINES = -D SRCH_LANES=$(SRCH_LANES)
+export SDC_FILE = $(SRCH_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 8477
+# Hierarchical synthesis keeps the delay line's duplicated fan-out registers,
+# which a flat run merges into one flop driving every lane.
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(SRCH_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SRCH_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(SRCH_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export POST_MACRO_PLACE_TCL = $(SRCH_SCRIPTS)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -corner_avoidance 20
+export TAPCELL_TCL = $(SRCH_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(SRCH_SCRIPTS)/pdn.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRCH_SCRIPTS)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+# Scan stitching follows the first placement, and on this platform the
+# chains are only known to place cleanly without timing-driven placement.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree, leaves included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SRCH_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
+
+# routing and finish
+export PRE_GLOBAL_ROUTE_TCL = $(SRCH_SCRIPTS)/global_route.tcl
+# Decap cells break Metal1 spacing (M1.b) next to the rails.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,17 @@
+# project checks, run by continuous integration through `make ci`
+
+signoff_out := $(BUILD_DIR)/signoff-ci
+sky130_netlist := $(BUILD_DIR)/srch_sky130/results/sky130hd/srch/base/1_2_yosys.v
+
+.PHONY: ci model-test function early
+ci: model-test function place early check-floorplan check-floorplan-case
+
+model-test:
+	/usr/bin/python3 model/test_model.py
+
+function:
+	signoff run signoff/srch.toml --only lock,design,bench,mutants --out $(signoff_out)/function
+
+early: place synth-sky130
+	signoff run signoff/srch.toml --early $(BUILD_DIR)/srch/placed.odb --out $(signoff_out)/early-srch
+	signoff run signoff/srch_sky130.toml --early $(sky130_netlist) --out $(signoff_out)/early-srch_sky130

@@ -1,0 +1,300 @@
+# usage: SRCH_DB=placed.odb SRCH_CONFIG=flow/srch/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL: $message"
+}
+
+proc config_value {key} {
+  set file [open $::env(SRCH_CONFIG)]
+  set value ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp "^export $key\\s*=\\s*(.*)\$" $line -> found]} {
+      set value [string trim $found]
+    }
+  }
+  close $file
+  return $value
+}
+
+read_db $::env(SRCH_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+proc microns {value} { return [ord::dbu_to_microns $value] }
+proc box_of {object} {
+  set box [$object getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# outline
+# The start utilization must be 52% within half a point (row and site
+# rounding), the core 1.6 times as wide as high within 1%.
+set core [$block getCoreArea]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+lassign $core_box core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set core_area [expr {$core_width * $core_height}]
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set start_property [odb::dbDoubleProperty_find $block srch_start_cell_area]
+if {$start_property eq "NULL"} {
+  fail "the database does not record the synthesized cell area"
+} else {
+  set start [expr {100 * ([$start_property getValue] + $macro_area) / $core_area}]
+  puts [format "start utilization %.2f%%, now %.2f%%" $start [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  if {abs($start - 52.0) > 0.5} {
+    fail [format "start utilization %.2f%% is not 52%%" $start]
+  }
+}
+set aspect [expr {$core_width / $core_height}]
+puts [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+if {abs($aspect - 1.6) > 0.016} {
+  fail [format "core aspect %.3f is not 1.6" $aspect]
+}
+
+# macros
+# Every pin of these SRAMs is on the bottom edge, so R0 must not stand on
+# the core's south edge and MX not on its north edge.
+lassign [config_value MACRO_PLACE_HALO] halo
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  set orientation [$inst getOrient]
+  lassign [box_of $inst] left bottom right top
+  if {![$inst isFixed]} {
+    fail "macro $name is not fixed"
+  }
+  if {$orientation ni {R0 MX}} {
+    fail "macro $name is $orientation, not R0 or MX"
+  }
+  if {$left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top} {
+    fail "macro $name is outside the core"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] % 480 != 0 || [$box yMin] % 420 != 0} {
+    fail "macro $name at $left $bottom is off the track grid"
+  }
+  if {$orientation eq "R0" && $bottom - $core_bottom < 2 * $halo} {
+    fail "macro $name faces the south edge of the core"
+  }
+  if {$orientation eq "MX" && $core_top - $top < 2 * $halo} {
+    fail "macro $name faces the north edge of the core"
+  }
+}
+puts "[llength $macros] macros"
+if {[llength $macros] != 9} {
+  fail "[llength $macros] macros instead of nine"
+}
+foreach first $macros {
+  lassign [box_of $first] left bottom right top
+  foreach second $macros {
+    if {$first eq $second} continue
+    lassign [box_of $second] other_left other_bottom other_right other_top
+    if {$other_left < $right + $halo && $other_right > $left - $halo
+        && $other_bottom < $top + $halo && $other_top > $bottom - $halo} {
+      fail "macros [$first getName] and [$second getName] come within one halo"
+    }
+  }
+}
+
+# keep-outs
+foreach row [$block getRows] {
+  lassign [box_of $row] left bottom right top
+  foreach inst $macros {
+    lassign [box_of $inst] macro_left macro_bottom macro_right macro_top
+    if {$left < $macro_right + $halo && $right > $macro_left - $halo
+        && $bottom < $macro_top + $halo && $top > $macro_bottom - $halo} {
+      fail "row [$row getName] enters the halo of [$inst getName]"
+    }
+  }
+}
+
+# pins
+set sides {
+  {smp_* west} {dec_in_* west} {dec_out_* east} {pk_* east}
+  {st_* south} {clk_core south} {rst_core_n south} {test_mode south} {scan_* south}
+  {hclk north} {hresetn north} {hsel north} {haddr* north} {htrans* north} {hwrite north}
+  {hsize* north} {hwdata* north} {hready north} {hrdata* north} {hreadyout north} {hresp north} {irq north}
+}
+set die [$block getDieArea]
+set pin_layers {Metal3 Metal4}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set expected ""
+  foreach entry $sides {
+    if {[string match [lindex $entry 0] $name]} {
+      set expected [lindex $entry 1]
+      break
+    }
+  }
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} {
+    fail "pin $name is not placed"
+    continue
+  }
+  foreach box [[lindex $bpins 0] getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni $pin_layers} {
+      fail "pin $name is on $layer"
+    }
+    set side ""
+    if {[$box xMin] <= [$die xMin]} { set side west }
+    if {[$box xMax] >= [$die xMax]} { set side east }
+    if {[$box yMin] <= [$die yMin]} { set side south }
+    if {[$box yMax] >= [$die yMax]} { set side north }
+    if {$side ne $expected} {
+      fail "pin $name is on the $side side, not $expected"
+    }
+  }
+  incr pin_count
+}
+puts "$pin_count signal pins"
+
+# scan chains
+proc clock_root {iterm} {
+  for {set level 0} {$level < 64} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# nets reached from one net through repair buffers and delay cells
+proc through_buffers {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "A"} continue
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && $output ni $nets} { lappend nets $output }
+    }
+  }
+  return $nets
+}
+
+proc chain_from {index} {
+  set cells {}
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  while {$net ne "NULL"} {
+    set next ""
+    foreach reached [through_buffers $net] {
+      foreach iterm [$reached getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set next [$iterm getInst]
+        }
+      }
+    }
+    if {$next eq "" || [lsearch -exact $cells $next] >= 0} break
+    lappend cells $next
+    set net [[$next findITerm Q] getNet]
+  }
+  return $cells
+}
+
+set lengths {}
+for {set index 0} {$index < 9} {incr index} {
+  set cells [chain_from $index]
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  if {![llength $cells] || $out_net ni [through_buffers [[[lindex $cells end] findITerm Q] getNet]]} {
+    fail "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+    lappend lengths 0
+    continue
+  }
+  set clocks {}
+  foreach cell $cells {
+    set root [clock_root [$cell findITerm CLK]]
+    if {$root ni $clocks} { lappend clocks $root }
+  }
+  set expected [expr {$index < 8 ? "clk_core" : "hclk"}]
+  if {$clocks ne [list $expected]} {
+    fail "chain $index runs on [join $clocks {, }], not $expected alone"
+  }
+  set last [[lindex $cells end] getName]
+  if {[regexp {(g_stage\[0\]|u_first)} $last]} {
+    fail "chain $index ends on the synchronizer stage $last"
+  }
+  lappend lengths [llength $cells]
+  puts "chain $index: [llength $cells] flops on [join $clocks {, }]"
+}
+set core_lengths [lrange $lengths 0 7]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+if {$longest > 1.1 * $shortest} {
+  fail "clk_core chains of $shortest to $longest flops are not balanced within 10%"
+}
+
+# routing layers
+if {[config_value MAX_ROUTING_LAYER] ne "Metal5" || [config_value MIN_ROUTING_LAYER] ne "Metal2"} {
+  fail "signal routing is not Metal2 to Metal5"
+}
+set supply_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [[$wire getTechLayer] getName]
+      if {$layer ni $supply_layers} { lappend supply_layers $layer }
+    }
+  }
+}
+puts "supply layers: [lsort $supply_layers]"
+foreach layer {Metal5 TopMetal1} {
+  if {$layer ni $supply_layers} {
+    fail "the power grid has nothing on $layer"
+  }
+}
+foreach layer $supply_layers {
+  if {$layer ni {Metal1 Metal5 TopMetal1}} {
+    fail "the power grid uses $layer"
+  }
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    set layer [[$shape getTechLayer] getName]
+    if {$layer in {TopMetal1 TopMetal2}} {
+      fail "signal net [$net getName] is routed on $layer"
+      break
+    }
+  }
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: pass"
