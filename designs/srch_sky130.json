@@ -72,7 +72,8 @@
       "+test=ahb",
       "+test=edges",
       "+test=paced",
-      "+test=invalid"
+      "+test=invalid",
+      "+test=smoke"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,13 +40,13 @@ reason = "the scan chains are stitched onto the declared scan ports by the flow,
 top = "srch_tb"
 files = ["tb/srch_tb.sv"]
 defines = { SRCH_LANES = "32" }
-plusargs = ["+test=edges"]
+plusargs = ["+test=smoke"]
 
 [[extra_bench]]
 top = "srch_tb"
 files = ["tb/srch_tb.sv"]
 defines = { SRCH_LANES = "40" }
-plusargs = ["+test=edges"]
+plusargs = ["+test=smoke"]
 
 [power]
 workload = "test=workload"
