@@ -28,7 +28,7 @@ of the top-level testbench (``+test=NAME``).
      - Both ends of the toggle pair are cleared when either domain is
        reset. The slave answers ERROR to the access in flight and until both
        sides are released.
-     - ``core_reset``, ``fabric_reset``
+     - ``reset_core``, ``reset_fabric``
    * - R2
      - A 1x task with ``Nn = 1`` sends every energy to the sorter. A burst
        preempts it, and the EV-DO energies enter the same four entries, so
@@ -52,7 +52,7 @@ of the top-level testbench (``+test=NAME``).
      - serious
      - A round becomes ready only when every word that it needs is
        complete, and preempts the 1x task only then.
-     - ``windows`` (centred 512-hypothesis window), assertion on the
+     - ``edges`` (centred 512-hypothesis EV-DO window), assertion on the
        stream's word range
    * - R5
      - At ``Nc = 2 LANES + 1`` the next round's first context read falls on
@@ -60,7 +60,7 @@ of the top-level testbench (``+test=NAME``).
      - serious
      - Reads on even and writes on odd cycles of a free-running phase. A
        drain starts on the next read slot.
-     - ``nc_edges``, assertion that the context port never reads and
+     - ``edges``, assertion that the context port never reads and
        writes in one cycle
    * - R6
      - A 512-hypothesis window at ``Nc = 512``, ``Nn = 8`` spans 4,352
@@ -74,7 +74,7 @@ of the top-level testbench (``+test=NAME``).
      - The delay line had 32 taps while ``LANES`` can be 40.
      - minor
      - The tap count is ``LANES``.
-     - short runs at 24 and 40 lanes
+     - ``smoke`` at 32 and 40 lanes
    * - R8
      - The macro read and hold budgets were overstated (1.0 ns left after a
        2P read at the slow corner, and 0.7 to 1.0 ns of macro input hold).
@@ -98,7 +98,7 @@ of the top-level testbench (``+test=NAME``).
      - serious
      - The funnel copies a lane's I and Q sums together into a holding
        register in the lane's first drain cycle.
-     - ``nc_edges``
+     - ``edges``
    * - C2
      - ``hresetn`` alone clears both core flops of the toggle pair
        asynchronously through different delays, so the running core can
@@ -107,7 +107,7 @@ of the top-level testbench (``+test=NAME``).
      - Each domain takes the other's reset through a two-flop
        synchronizer as a synchronous clear, and a toggle needs three
        synchronizer flops and a detection cycle, so the clear always wins.
-     - ``fabric_reset``, ``core_reset``
+     - ``reset_fabric``, ``reset_core``
    * - C3
      - With the slave held in reset by its synchronizer after ``hresetn``
        rises, the first NONSEQ transfer is either lost with OKAY or hangs
@@ -116,7 +116,7 @@ of the top-level testbench (``+test=NAME``).
      - The address-phase and response logic is reset by ``hresetn``
        directly, with a timed synchronous release, and answers ERROR until
        the crossing is ready.
-     - ``fabric_reset`` (access in the first cycle after release)
+     - ``reset_fabric`` (access in the first cycle after release)
    * - C4
      - With ``pk_ready`` held low, the 256-entry result memory fills after
        64 tasks and the next task overwrites peaks not yet sent.
@@ -131,7 +131,7 @@ of the top-level testbench (``+test=NAME``).
      - serious
      - Lanes beyond the window's end are masked from the context and the
        sorter, and EV-DO context is allocated by hypotheses.
-     - ``windows``, short runs at 24 and 40 lanes
+     - ``edges`` (window lengths that are not a multiple of ``LANES``, a 512 window), ``smoke`` at 32 and 40 lanes
    * - C6
      - A 64-bit table entry written as two 32-bit words can be read by the
        sweeper between them, and a result's energy and delay can come from

@@ -287,8 +287,9 @@ AHB-Lite slave
 The slave decodes ``haddr[15:0]``. It accepts single and burst transfers of
 32 bits with ``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ. BUSY and IDLE
 transfers get a zero-wait OKAY. Every accepted transfer crosses to the core
-domain, so its data phase has wait states (``hreadyout`` low), 5 to 7 ``hclk``
-cycles. ERROR is the two-cycle AHB-Lite response: ``hresp`` high
+domain, so its data phase has wait states (``hreadyout`` low): 5 to 7 ``hclk``
+cycles for a register, and up to 12 for a table or result entry while the
+dispatcher or a report uses the same memory. ERROR is the two-cycle AHB-Lite response: ``hresp`` high
 with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. A
 transfer is answered with ERROR, and has no effect, when:
 
@@ -389,7 +390,8 @@ read 0 and ignore writes.
 three ``hclk`` cycles after the core sets it. An ``IRQ_STATUS`` bit that is
 set in the cycle in which software clears it stays set.
 
-A write of ``TABLE_LO`` stores the word in a staging register. A write of
+A write of ``TABLE_LO`` stores the word in a staging register, which a core
+reset clears. A write of
 ``TABLE_HI`` of entry i writes the staged low word and the new high word to
 entry i in one macro write, so the low word must be written first. A read of
 ``TABLE_LO`` of entry i returns its low word and latches its high word, which

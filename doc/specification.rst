@@ -42,7 +42,7 @@ The block is implemented flat as one level.
 
 ``LANES`` is set by the macro ``SRCH_LANES`` at elaboration, and the value is
 read back in the capability register. The first synthesis of the full design
-at 32 lanes gave 55,279 SG13G2 cells, far above the planned 31,000, and 24
+at 32 lanes (run P1) gave 55,279 SG13G2 cells, far above the planned 31,000, and 24
 lanes comes nearest to the plan, so this release has 24 lanes. The RTL and
 the testbench also run at 32 and 40 lanes.
 
@@ -169,7 +169,7 @@ write time ``W`` at that cycle. The task's data run from the half-chip time
 (exclusive), where ``nseg = ceil(Wn / LANES)`` is the number of segments.
 
 - Full rate: ``t0`` is the largest multiple of 64 chips for which every word
-  up to ``hi`` is complete and ``lo >= W - 3,584``. All data are then in the
+  that holds a sample below ``hi`` is complete and ``lo >= W - 3,584``. All data are then in the
   buffer, and the task runs without waiting. This is the case when
   ``Nc Nn + (nseg LANES) / 2`` is at most about 1,728 chips.
 - Paced: where no such ``t0`` exists, ``t0`` is the smallest multiple of 64
@@ -182,7 +182,11 @@ write time ``W`` at that cycle. The task's data run from the half-chip time
 The limit of 3,584 half chips leaves 512 half chips of the buffer as a
 margin, so no word that a task reads is overwritten before it is read, at
 full rate or paced (a full-rate task reads its oldest word of round ``r``
-before the writer has advanced by ``2 r Nc``).
+before the writer has advanced by ``2 r Nc``). The margin holds while
+samples arrive at the real-time rate. Samples given faster, such as a strobe
+on every cycle to fill a buffer quickly, can overwrite words of a running
+task, so a buffer must only be filled faster while its system has no task
+in flight.
 
 Round timing of EV-DO tasks
 ---------------------------
@@ -199,8 +203,9 @@ that starts at or after chip ``W / 2`` at admission, and round ``r`` of every
 task of the batch integrates burst ``b0 + r``, so ``Nc`` is 96 and
 ``T(r) = 1,024 (b0 + r) + 464``.
 
-Round ``r`` of the batch becomes ready when every word up to the largest
-``hi`` of its tasks is complete. The ready round takes the array at the
+Round ``r`` of the batch becomes ready when every word that holds a sample
+below ``hi(r) = 2 (T(r) + 96) + ws + nseg LANES + 2`` is complete, for every
+task of the batch that takes part in the round. The ready round takes the array at the
 next pass boundary of the running 1x task. Its passes run back to back,
 task after task in admission order, and the 1x task then resumes with its
 next pass. A task with ``Nn`` rounds takes part in rounds 0 to ``Nn - 1``
@@ -271,7 +276,8 @@ Sorter and results
 The sorter keeps one set of four peaks for each system, selected by the
 system tag that travels with the dumps, so a preempted 1x task keeps its
 partial top four while an EV-DO round runs. A new energy enters a set only
-if it is strictly larger than an entry, which gives the tie rule above.
+if it fills an empty place or is strictly larger than an entry, which gives
+the tie rule above.
 After the last hypothesis of a task the sorter writes the four peaks to the
 task's result slot (four entries of the result SRAM) and clears the set.
 
@@ -308,7 +314,9 @@ The sweeper visits the 64 table entries in index order and pushes one task
 for each visited entry into the queue of the entry's system. A sweep visits
 every enabled entry of the active set. Every ``CAND_EVERY``-th sweep also
 visits the enabled entries of the candidate set, and every ``NBR_EVERY``-th
-sweep visits the next enabled neighbor, in round-robin order. While the
+sweep visits the next enabled neighbor, in round-robin order. Sweeps are
+counted from 1 after a core reset, so with ``CAND_EVERY`` = 3 the third,
+sixth and later multiples visit the candidates. While the
 queue that a push needs is full, the sweeper waits. A new sweep starts as
 soon as the previous one ends, so with the sweeper enabled both queues stay
 full.
