@@ -1,0 +1,30 @@
+# scan shift and four-state reset checks
+
+own_checks := $(BUILD_DIR)/own-checks
+scan_netlist := $(BUILD_DIR)/srch/placed.odb
+xcheck_netlist := $(srch_results)/1_2_yosys.v
+
+.PHONY: scan-shift scan-shift-case xcheck xcheck-case
+scan-shift: place
+	tclsh scripts/scan_shift.tcl $(scan_netlist) $(own_checks)/scan-shift
+
+# The shift must fail on chains 1 and 2 with their scan inputs swapped.
+scan-shift-case: place
+	mkdir -p $(own_checks)
+	tclsh scripts/scan_shift.tcl $(scan_netlist) $(own_checks)/scan-shift-case \
+	  tests/cases/scan_swapped_inputs.sed > $(own_checks)/scan-shift-case.log; \
+	status=$$?; cat $(own_checks)/scan-shift-case.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'bits wrong$$' $(own_checks)/scan-shift-case.log; then \
+	  echo "scan_shift did not report the swapped scan inputs"; exit 1; fi
+
+xcheck: synth
+	tclsh scripts/xcheck.tcl $(xcheck_netlist) $(own_checks)/xcheck
+
+# The check must fail with the reset of the pk_valid flop tied off.
+xcheck-case: synth
+	mkdir -p $(own_checks)
+	tclsh scripts/xcheck.tcl $(xcheck_netlist) $(own_checks)/xcheck-case \
+	  tests/cases/xcheck_pk_valid_reset.sed > $(own_checks)/xcheck-case.log; \
+	status=$$?; cat $(own_checks)/xcheck-case.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^pk_valid unknown' $(own_checks)/xcheck-case.log; then \
+	  echo "xcheck did not report the unknown pk_valid"; exit 1; fi
