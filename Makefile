@@ -51,12 +51,12 @@ $(stamps)/platform.$(platform_hash):
 srch_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/srch/config.mk) WORK_HOME=$(BUILD_DIR)/srch NUM_CORES=$(NUM_CORES)
 srch_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/base
-constraints := $(sort $(wildcard flow/constraints/*.sdc))
+flow_constraints := $(addprefix flow/constraints/,srch_flow.sdc srch_func.sdc srch_common.sdc)
 
-synth_hash := $(call digest,$(RTL_SG13G2) flow/srch/config.mk $(constraints),$(platform_hash) $(NUM_CORES) $(SRCH_LANES))
+synth_hash := $(call digest,$(RTL_SG13G2) flow/srch/config.mk $(flow_constraints),$(platform_hash) $(NUM_CORES) $(SRCH_LANES))
 floorplan_hash := $(call digest,$(addprefix flow/scripts/,floorplan.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_replace.tcl),$(synth_hash))
-place_hash := $(call digest,flow/scripts/scan_stitch.tcl,$(floorplan_hash))
-cts_hash := $(call digest,flow/scripts/post_cts.tcl,$(place_hash))
+place_hash := $(call digest,$(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl),$(floorplan_hash))
+cts_hash := $(call digest,$(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl),$(place_hash))
 route_hash := $(call digest,flow/scripts/global_route.tcl,$(cts_hash))
 final_hash := $(call digest,,$(route_hash))
 
@@ -96,7 +96,9 @@ $(stamps)/srch-final.$(final_hash): $(stamps)/srch-route.$(route_hash)
 
 sky130_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/srch_sky130/config.mk) WORK_HOME=$(BUILD_DIR)/srch_sky130 NUM_CORES=$(NUM_CORES)
-sky130_hash := $(call digest,$(RTL_SKY130) flow/srch_sky130/config.mk $(constraints),$(NUM_CORES) $(SRCH_LANES))
+sky130_constraints := $(addprefix flow/constraints/,srch_sky130.sdc srch_func.sdc srch_common.sdc)
+sky130_hash := $(call digest,$(RTL_SKY130) flow/srch_sky130/config.mk $(sky130_constraints),$(NUM_CORES) $(SRCH_LANES))
+sky130_results := $(BUILD_DIR)/srch_sky130/results/sky130hd/srch/base
 
 synth-sky130: $(stamps)/srch_sky130-synth.$(sky130_hash)
 $(stamps)/srch_sky130-synth.$(sky130_hash):
@@ -104,6 +106,18 @@ $(stamps)/srch_sky130-synth.$(sky130_hash):
 	$(call stamp,srch_sky130-synth,$(sky130_hash))
 
 # checks
+
+.PHONY: check-netlists check-netlists-case
+check-netlists: synth synth-sky130
+	tclsh scripts/check_netlist.tcl $(srch_results)/1_2_yosys.v sg13g2
+	tclsh scripts/check_netlist.tcl $(sky130_results)/1_2_yosys.v sky130
+
+# The check must reject a sky130 netlist with one SG13G2 cell in it.
+check-netlists-case: synth-sky130
+	sed '0,/^\( *\)sky130_fd_sc_hd__[a-z0-9_]* /s//\1sg13g2_buf_1 /' $(sky130_results)/1_2_yosys.v \
+	  > $(BUILD_DIR)/srch_sky130/mixed_kits.v
+	if tclsh scripts/check_netlist.tcl $(BUILD_DIR)/srch_sky130/mixed_kits.v sky130; then \
+	  echo "check_netlist passed an SG13G2 cell in the sky130 netlist"; exit 1; fi
 
 .PHONY: check-floorplan check-floorplan-case
 check-floorplan: place
@@ -122,3 +136,4 @@ clean:
 	rm -rf $(BUILD_DIR)/srch $(BUILD_DIR)/srch_sky130 $(BUILD_DIR)/platform $(stamps)
 
 include mk/checks.mk
+include mk/own_checks.mk

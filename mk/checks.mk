@@ -4,7 +4,7 @@ signoff_out := $(BUILD_DIR)/signoff-ci
 sky130_netlist := $(BUILD_DIR)/srch_sky130/results/sky130hd/srch/base/1_2_yosys.v
 
 .PHONY: ci model-test function early
-ci: model-test function place early check-floorplan check-floorplan-case
+ci: model-test function place early check-floorplan check-floorplan-case check-netlists check-netlists-case
 
 model-test:
 	/usr/bin/python3 model/test_model.py
@@ -27,4 +27,4 @@ signoff: final synth-sky130
 	exit $$status
 
 .PHONY: own-checks
-own-checks: check-floorplan check-floorplan-case scan-shift scan-shift-case xcheck xcheck-case
+own-checks: check-floorplan check-floorplan-case check-netlists check-netlists-case scan-shift scan-shift-case xcheck xcheck-case

@@ -97,5 +97,9 @@ place_on_grid $table $table_x [expr {$core_top - $table_height}] R0
 place_on_grid $queue $queue_x [expr {$core_top - $queue_height}] R0
 
 # south-east: result SRAM facing the sorter and the peak link below it
+# Its top stays one halo under the spine, so the soft-symbol pins on the
+# east edge are not boxed in, and the sorter and report get the rows
+# between it and the south edge.
 lassign [macro_size $results] results_width results_height
-place_on_grid $results [expr {$core_right - $results_width}] [expr {$core_bottom + $context_height + $gap}] R0
+set spine_bottom [expr {$core_bottom + 2 * $buffer_height + $pin_channel}]
+place_on_grid $results [expr {$core_right - $results_width}] [expr {$spine_bottom - $halo - $results_height}] R0

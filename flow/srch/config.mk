@@ -56,16 +56,22 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRCH_SCRIPTS)/scan_stitch.tcl
-export PLACE_DENSITY = 0.62
-# Scan stitching follows the first placement, and on this platform the
-# chains are only known to place cleanly without timing-driven placement.
-export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(SRCH_SCRIPTS)/place_repair.tcl
+# The platform keeps every resize within one cell footprint, which left
+# the control fan-outs as chains of buf_1 about 1 ns a stage. Sizing is
+# freed here, ahead of the platform's own setting.
+override export MATCH_CELL_FOOTPRINT = 0
+# The stock metrics report times every stage again and adds minutes.
+export SKIP_REPORT_METRICS = 1
 
 # clock tree
 # Liberty's fanout limit of 8 binds the tree, leaves included.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(SRCH_SCRIPTS)/cts_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SRCH_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08

@@ -3,7 +3,6 @@ SRCH_LANES ?= 24
 RTL_SKY130 ?= $(sort $(wildcard $(srch_root)/rtl/*.sv $(srch_root)/rtl/sky130/*.sv))
 
 export DESIGN_NAME = srch
-export DESIGN_NICKNAME = srch_sky130
 export PLATFORM = sky130hd
 
 # reference macros, black boxes with their typical view only
