@@ -6,20 +6,29 @@ set out [open $::env(SRCH_BOXES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
+# units by instance path, most specific first
+set units {u_array/u_delay_line u_array/u_energy u_array/u_sorter u_array/u_buffer u_array u_sched u_report u_regs u_passthru u_ahb}
 
-foreach term [$block getBTerms] {
-  if {[$term getSigType] in {POWER GROUND}} {
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
     continue
   }
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  set name [$inst getName]
+  set kind other
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match clkbuf* $name] || [string match clk* $name]} {
+    set kind clock
+  } else {
+    foreach unit $units {
+      if {[string match $unit* $name]} {
+        set kind $unit
+        break
+      }
     }
   }
+  set box [$inst getBBox]
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 close $out

@@ -1,0 +1,75 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is the
+func mode at the slow corner for setup and the fast corner for hold, with
+5% derates and the uncertainties. Placement figures use placement
+parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1 (32 lanes)
+     - detailed placement
+     - -8.17
+     - -4,102
+     - -0.70
+     - 22.7% of placer tiles
+     - not run
+     - 855,595 synthesized
+     - p1-first-synthesis.rst
+   * - P2
+     - detailed placement
+     - -10.930
+     - -4,281.6
+     - -0.695
+     - 623 (trial global route)
+     - not run
+     - 744,648 synthesized
+     - p2-p4-placement-closure.rst
+   * - P4
+     - detailed placement
+     - -1.674
+     - -4.2
+     - -0.687
+     - 21.5% of placer tiles
+     - not run
+     - 744,648 synthesized
+     - p2-p4-placement-closure.rst
+   * - C1
+     - clock tree
+     - -1.915
+     - -2.86
+     - +0.068
+     -
+     - not run
+     -
+     - c1-r2-f1-clock-route-final.rst
+   * - R2
+     - detailed route, fill
+     -
+     -
+     - -0.077 (global-route parasitics)
+     - 0
+     - 0 (router)
+     -
+     - c1-r2-f1-clock-route-final.rst
+   * - F1
+     - final report, failed (PSM-0069)
+     -
+     -
+     -
+     - 0
+     - not run
+     -
+     - c1-r2-f1-clock-route-final.rst
