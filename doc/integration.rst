@@ -1,0 +1,172 @@
+==========================
+Bolzano-SRCH integration
+==========================
+
+Bolzano-SRCH is delivered as a flat SG13G2 hard block with its GDS, LEF
+abstract, netlist, extracted parasitics, Liberty views and constraints. The
+sky130hd netlist of the same RTL is a synthesized reference only. The block
+is flat, so its timing at sign-off is already flat and no timing across
+levels is needed at the block's level.
+
+Outline and pins
+================
+
+The outline is a rectangle of aspect 1.6:1 derived from the synthesized
+area at 52% starting utilization (see the specification's floorplan and the
+README for the figures of the current run). Signal pins are on Metal3 and
+Metal4 and sit on the sides below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+   * - west
+     - ``smp_1x_*`` and ``smp_do_*`` at the mouths of the two sample-buffer
+       pin channels, ``dec_in_*`` along the spine between them
+   * - east
+     - ``dec_out_*`` opposite the spine, ``pk_*`` below the result SRAM
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``st_*``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+   * - north
+     - AHB-Lite (``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``, ``hrdata``, ``hreadyout``, ``hresp``),
+       ``irq``, ``hclk``, ``hresetn``, between the pilot-set table and the
+       task queue
+
+The soft-symbol bus enters on the west and leaves on the east after exactly
+two ``clk_core`` registers, the first at the west edge and the second at the
+east edge, so the chip's own stages on either side see a full cycle each.
+
+Supplies
+========
+
+The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and
+``VSS``, which the chip joins from TopMetal2. The block uses no TopMetal2.
+Metal5 straps run over every SRAM to its ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins. The static IR-drop limit of 3% of the supply is shared
+between the block and the chip's grid, since their drops add, and the
+block's part is measured with the TopMetal1 pins as the only sources.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requirement
+   * - ``clk_core``
+     - 8.477 ns (117.96 MHz), setup uncertainty 250 ps, hold 50 ps
+   * - ``hclk``
+     - 20 ns (50 MHz), asynchronous to ``clk_core``, setup uncertainty
+       600 ps, hold 50 ps
+   * - ``rst_core_n``
+     - asynchronous, active low, at least one ``hclk`` cycle low; released
+       inside the block through a two-flop synchronizer
+   * - ``hresetn``
+     - active low, asserted asynchronously, released synchronously to
+       ``hclk`` within the AHB input budget, at least one ``hclk`` cycle low
+   * - ``test_mode``, ``scan_en``
+     - static 0 in functional mode, 1 in scan shift (both clocks at 40 ns)
+
+The SRAMs' clock pins are fed from early in the block's clock tree, 0.75 to
+1.6 ns ahead of the registers' mean arrival at the slow corner, to cover
+their input hold.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's registers, so the
+chip's clocks to the block and to its neighbours must be balanced to that
+arrival. Minimum delays are 0 ns. Every port is modelled with an
+``sg13g2_buf_4`` driver and a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``smp_*``
+     - ``clk_core``
+     - 3.8
+     -
+   * - ``dec_in_*``
+     - ``clk_core``
+     - 3.4
+     -
+   * - ``dec_out_*``
+     - ``clk_core``
+     -
+     - 3.4
+   * - ``pk_*``
+     - ``clk_core``
+     - 3.8
+     - 3.8
+   * - ``st_*``
+     - ``clk_core``
+     - 4.2
+     -
+   * - AHB-Lite, ``irq``, ``hresetn``
+     - ``hclk``
+     - 11.0
+     - 10.0
+   * - ``scan_in``, ``scan_out`` (shift only)
+     - both, at 40 ns
+     - 10.0
+     - 10.0
+
+Memories and clock cells of the two kits
+========================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - sky130 reference
+     - SG13G2 replacement
+   * - sample buffers (4)
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, port 0 writes, port 1 reads
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, port A writes, port B reads
+   * - context memories (2)
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, port 0
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   * - results
+     - two ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   * - pilot-set table
+     - two ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0, 64 of 256 words
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+   * - task queue
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   * - clock gates
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - ``sg13g2_slgcp_1``
+   * - synchronizer and reset-synchronizer stages
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - ``sg13g2_dfrbpq_1``
+   * - reset bypass in test mode
+     - ``sky130_fd_sc_hd__mux2_1``
+     - ``sg13g2_mux2_1``
+
+Every wrapper keeps the read latency of two cycles in both kits, so both
+netlists show the same cycles at the ports. The sky130 memories give their
+data after the falling edge, and the SG13G2 ones 5.1 to 6.9 ns after the
+rising edge at the slow corner, and in both the data are taken by flops at
+the pins one cycle after the memory's clock. The reference is synthesized
+only, so it has no clock tree. The SG13G2 tree is built by the flow from
+the platform's clock buffers.
+
+Constraints
+===========
+
+The constraints are in ``flow/constraints``: ``srch_func.sdc`` for the
+functional mode and ``srch_shift.sdc`` for scan shift, both built on
+``srch_common.sdc``. Every exception carries its reason in a comment. The
+crossings between ``clk_core`` and ``hclk`` are bounded by
+``set_max_delay -ignore_clock_latency`` with the hold check removed, and
+never cut by clock groups.
