@@ -184,9 +184,8 @@ margin, so no word that a task reads is overwritten before it is read, at
 full rate or paced (a full-rate task reads its oldest word of round ``r``
 before the writer has advanced by ``2 r Nc``). The margin holds while
 samples arrive at the real-time rate. Samples given faster, such as a strobe
-on every cycle to fill a buffer quickly, can overwrite words of a running
-task, so a buffer must only be filled faster while its system has no task
-in flight.
+on every cycle to fill a buffer quickly, are safe as long as they overwrite
+no word that a task in flight still needs.
 
 Round timing of EV-DO tasks
 ---------------------------
@@ -314,9 +313,14 @@ The sweeper visits the 64 table entries in index order and pushes one task
 for each visited entry into the queue of the entry's system. A sweep visits
 every enabled entry of the active set. Every ``CAND_EVERY``-th sweep also
 visits the enabled entries of the candidate set, and every ``NBR_EVERY``-th
-sweep visits the next enabled neighbor, in round-robin order. Sweeps are
-counted from 1 after a core reset, so with ``CAND_EVERY`` = 3 the third,
-sixth and later multiples visit the candidates. While the
+sweep visits the next enabled neighbor, in round-robin order. Each rate
+counts the sweeps since the last sweep that visited that set, starting from
+a core reset, so with ``CAND_EVERY`` = 3 the third, sixth and later
+multiples visit the candidates, and a new rate takes effect from the next
+such visit. A neighbor at or below the last one visited, reached when the
+round robin wraps, is pushed at the end of the sweep, after entry 63.
+Clearing ``SWEEP`` stops the sweeper at its current entry, and a push that
+is waiting for room in its queue is still made. While the
 queue that a push needs is full, the sweeper waits. A new sweep starts as
 soon as the previous one ends, so with the sweeper enabled both queues stay
 full.

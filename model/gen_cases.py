@@ -72,13 +72,22 @@ DIRECTED = {
     27: (30, -40, 96, 96, 2, ACTIVE, X1, True, (X1,)),
     28: (32, -16, 64, 96, 1, ACTIVE, X1, True, (X1,)),
     29: (33, -16, 64, 96, 1, ACTIVE, DO, True, (DO,)),
-    30: (34, -16, 32, 96, 1, CANDIDATE, X1, True, (X1,)),
-    31: (35, -16, 32, 96, 1, NEIGHBOR, X1, True, (X1,)),
+    30: (34, -16, 32, 96, 1, NEIGHBOR, X1, True, (X1,)),
+    31: (35, -16, 32, 96, 1, CANDIDATE, X1, True, (X1,)),
     32: (36, -16, 32, 96, 1, NEIGHBOR, X1, True, (X1,)),
     33: (37, -16, 32, 96, 1, NONE, X1, True, ()),
     34: (38, -16, 32, 96, 1, ACTIVE, X1, False, ()),
     35: (39, -16, 32, 96, 1, CANDIDATE, DO, False, (DO,)),
 }
+
+# one 1x entry per segment count at 24 lanes, for the start rule at its limits; ws is 2 modulo 4
+# so that the data span, and with it each start limit, falls on a word boundary
+for count in range(1, 23):
+    window = min(24 * count - 6, 512)
+    DIRECTED[35 + count] = (11, -4 * (window // 8) - 2, window, 80, 1, NONE, X1, False, (X1,))
+
+# an EV-DO window that runs ahead of entry 29 in one batch
+DIRECTED[58] = (300, -16, 448, 96, 1, NONE, DO, False, (DO,))
 
 # the collision run rewrites entry 27 between these two contents
 REWRITTEN = dict(DIRECTED)
