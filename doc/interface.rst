@@ -386,8 +386,9 @@ read 0 and ignore writes.
      - RO
      - [15:0] delay of the entry whose energy was read last
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, two or
-three ``hclk`` cycles after the core sets it. An ``IRQ_STATUS`` bit that is
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, from
+the third or fourth ``hclk`` edge after the core sets it (a two-flop
+synchronizer and an output register). An ``IRQ_STATUS`` bit that is
 set in the cycle in which software clears it stays set.
 
 A write of ``TABLE_LO`` stores the word in a staging register, which a core
