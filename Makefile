@@ -54,7 +54,7 @@ srch_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/base
 flow_constraints := $(addprefix flow/constraints/,srch_flow.sdc srch_func.sdc srch_common.sdc)
 
 synth_hash := $(call digest,$(RTL_SG13G2) flow/srch/config.mk $(flow_constraints),$(platform_hash) $(NUM_CORES) $(SRCH_LANES))
-floorplan_hash := $(call digest,$(addprefix flow/scripts/,floorplan.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_replace.tcl),$(synth_hash))
+floorplan_hash := $(call digest,$(addprefix flow/scripts/,floorplan.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl scan_replace.tcl),$(synth_hash))
 place_hash := $(call digest,$(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl),$(floorplan_hash))
 cts_hash := $(call digest,$(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl),$(place_hash))
 route_hash := $(call digest,flow/scripts/global_route.tcl,$(cts_hash))
@@ -89,7 +89,7 @@ $(stamps)/srch-route.$(route_hash): $(stamps)/srch-cts.$(cts_hash)
 
 final: $(stamps)/srch-final.$(final_hash)
 $(stamps)/srch-final.$(final_hash): $(stamps)/srch-route.$(route_hash)
-	$(srch_flow) do-final
+	$(srch_flow) do-final do-gds
 	$(call stamp,srch-final,$(final_hash))
 
 # sky130hd reference, synthesized only

@@ -10,7 +10,7 @@ model-test:
 	/usr/bin/python3 model/test_model.py
 
 function:
-	signoff run signoff/srch.toml --only lock,design,bench,mutants --out $(signoff_out)/function
+	signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants --out $(signoff_out)/function
 
 early: place synth-sky130
 	signoff run signoff/srch.toml --early $(BUILD_DIR)/srch/placed.odb --out $(signoff_out)/early-srch

@@ -1,4 +1,3 @@
-source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -8,23 +7,36 @@ estimate_parasitics -placement
 # corner, inside the 0.75 to 1.6 ns window. The buffer sits at the tap and
 # drives the long wire, so the tree net only gains one input pin. Nets
 # behind a clock gate never qualify, because the SRAMs run on the free clock.
+# Arrivals are the late ones, which are the slow corner's, at registers and
+# SRAMs alike.
 set block [ord::get_db_block]
-set mean [mean_clock_arrival clk_core slow]
 set lead_target 1.15
 set lead_window {0.85 1.5}
 set buffer_delay 0.15
 set wire_delay 0.0003
 
-# The arrival is measured as mean_clock_arrival measures the registers, by
-# the helper's own procedure, so the lead compares like with like.
 proc pin_arrival {pin_name} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
-  if {![dict exists $times clk_core slow]} {
+  set arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
     return ""
   }
-  return [sta::time_sta_ui [dict get $times clk_core slow]]
+  return $arrival
 }
+
+# register mean
+set register_arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  set arrival [pin_arrival [get_full_name $pin]]
+  if {$arrival ne ""} {
+    lappend register_arrivals $arrival
+  }
+}
+if {![llength $register_arrivals]} {
+  utl::error FLW 122 "no register clock pin of clk_core has a clock arrival"
+}
+set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 
 proc location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -73,7 +85,8 @@ foreach net [$block getNets] {
   if {$arrival eq ""} continue
   lappend taps [list $net {*}[location $driver] $arrival]
 }
-puts [format "srch cts: register mean %.3f ns, %d ungated tree nets" $mean [llength $taps]]
+puts [format "srch cts: register mean %.3f ns over %d clock pins, %d ungated tree nets" \
+  $mean [llength $register_arrivals] [llength $taps]]
 
 # candidates for each SRAM, best guess first
 set macro_pins [dict create]
@@ -103,8 +116,10 @@ for {set round 0} {$round < 8 && [llength $waiting]} {incr round} {
     set tap [lindex [dict get $choices $inst_name] $round]
     if {$tap eq ""} continue
     lassign $tap net tap_x tap_y
+    # The buffer and its net need different names, since a Verilog netlist
+    # keeps instances and wires in one name space.
     set name srch_early_clock_[dict size $sources]_$round
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     $buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
     $buffer setPlacementStatus PLACED
     set early_net [odb::dbNet_create $block $name]
@@ -151,7 +166,11 @@ set ::clock_tree_built 1
 source $::env(SRCH_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold is repaired here to a wider margin than after global route, where
+# the repair routes every move again and crawls. The global-route
+# parasitics then take no more than the difference of the two margins.
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(SRCH_CTS_HOLD_MARGIN) \
+  -repair_tns 100 -verbose
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -62,10 +62,55 @@ for {set index 0} {$index < 8} {incr index} {
 
 # chain ends
 # A chain must not end on the first stage of a synchronizer, which can go
-# metastable in functional use. Such a flop is moved ahead of the one before
-# it. The stages are named by the wrappers srch_sync and srch_reset_sync.
+# metastable in functional use. A first stage is the first flop of a reset
+# synchronizer (srch_reset_sync) or a flop whose data come from flops of the
+# other clock through at most three gates, which also finds synchronizers
+# written out in the RTL (ack_sync in the AHB slave). The nearest flop
+# before it that is no first stage is moved to the end of the chain.
+set ::srch_flop_clock [dict create]
+foreach clock_name {clk_core hclk} {
+  foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+    dict set ::srch_flop_clock [[sta::sta_to_db_inst $cell] getName] $clock_name
+  }
+}
+
+proc flops_behind {iterm depth} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[dict exists $::srch_flop_clock [$inst getName]]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend found {*}[flops_behind $input [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc is_first_stage {name} {
-  return [regexp {(g_stage\[0\]|u_first)} $name]
+  if {[regexp {u_first} $name]} {
+    return 1
+  }
+  if {![dict exists $::srch_flop_clock $name]} {
+    return 0
+  }
+  set clock [dict get $::srch_flop_clock $name]
+  set data [[[ord::get_db_block] findInst $name] findITerm D]
+  foreach flop [flops_behind $data 3] {
+    if {[dict get $::srch_flop_clock $flop] ne $clock} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc scan_in_net {inst_name} {
@@ -76,29 +121,38 @@ proc scan_out_net {inst_name} {
   return [[[[ord::get_db_block] findInst $inst_name] findITerm Q] getNet]
 }
 
+proc chain_predecessor {inst_name} {
+  foreach iterm [[scan_in_net $inst_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 for {set index 0} {$index < 9} {incr index} {
   set last [scan_out_driver $index]
   if {![is_first_stage $last]} continue
-  set previous ""
-  foreach iterm [[scan_in_net $last] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set previous [[$iterm getInst] getName]
-    }
+  set follower $last
+  set moved [chain_predecessor $last]
+  while {$moved ne "" && [is_first_stage $moved]} {
+    set follower $moved
+    set moved [chain_predecessor $moved]
   }
-  if {$previous eq "" || [is_first_stage $previous]} {
-    utl::error FLW 112 "chain $index ends on synchronizer stage $last and cannot be reordered"
+  if {$moved eq ""} {
+    utl::error FLW 112 "chain $index holds only synchronizer first stages behind $last"
   }
-  set before_net [scan_in_net $previous]
-  set previous_net [scan_out_net $previous]
+  set before_net [scan_in_net $moved]
+  set moved_net [scan_out_net $moved]
   set last_net [scan_out_net $last]
-  set out_term [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
-  [[[ord::get_db_block] findInst $previous] findITerm SCD] disconnect
-  [[[ord::get_db_block] findInst $last] findITerm SCD] disconnect
+  set out_term [$block findBTerm "scan_out\[$index\]"]
+  [[$block findInst $follower] findITerm SCD] disconnect
+  [[$block findInst $moved] findITerm SCD] disconnect
   $out_term disconnect
-  [[[ord::get_db_block] findInst $last] findITerm SCD] connect $before_net
-  [[[ord::get_db_block] findInst $previous] findITerm SCD] connect $last_net
-  $out_term connect $previous_net
-  puts "srch scan: chain $index now ends on $previous instead of $last"
+  [[$block findInst $follower] findITerm SCD] connect $before_net
+  [[$block findInst $moved] findITerm SCD] connect $last_net
+  $out_term connect $moved_net
+  puts "srch scan: chain $index now ends on $moved instead of $last"
 }
 
 # The RTL drives scan_out low until the chains exist, and those tie cells
@@ -114,6 +168,27 @@ foreach inst [$block getInsts] {
   if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+  }
+}
+
+# port net names
+# Moving a port to another chain leaves its net with the other port's name,
+# and write_verilog wires a port by its net's name, so every scan port's net
+# is renamed after its port. Each first takes a temporary name, so that two
+# nets can trade theirs.
+set renamed {}
+foreach port {scan_in scan_out} {
+  for {set index 0} {$index < 9} {incr index} {
+    set term [$block findBTerm "$port\[$index\]"]
+    set net [$term getNet]
+    if {[$net getName] eq [$term getName]} continue
+    $net rename "srch_scan_rename_${port}_$index"
+    lappend renamed $net $term
+  }
+}
+foreach {net term} $renamed {
+  if {![$net rename [$term getName]]} {
+    utl::error FLW 113 "net [$net getName] cannot take the name of port [$term getName]"
   }
 }
 

@@ -49,6 +49,7 @@ export IO_PLACER_V = Metal4
 export PLACE_PINS_ARGS = -min_distance 1 -corner_avoidance 20
 export TAPCELL_TCL = $(SRCH_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(SRCH_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(SRCH_SCRIPTS)/pdn_check.tcl
 export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -56,6 +57,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRCH_SCRIPTS)/scan_stitch.tcl
+# Extracted wires at the slow corner's maximum RC load the peak-link
+# outputs and the result SRAM's pins up to 30% beyond the estimates, so
+# repair_design works to limits 35% below Liberty's.
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 35
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -74,8 +80,11 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(SRCH_SCRIPTS)/cts_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SRCH_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
+# The tree step repairs hold to 0.15 ns, so that the repair after global
+# routing, which routes every move again, only has a few endpoints left.
+export SRCH_CTS_HOLD_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.03
 
 # routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(SRCH_SCRIPTS)/global_route.tcl

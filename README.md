@@ -41,7 +41,7 @@ Python 3 with NumPy. Only `SIGNOFF PASS` from `signoff` counts as signed off.
     make ci
 
 This runs the model's self-test, `signoff run signoff/srch.toml --only
-lock,design,bench,mutants`, the flow through global placement, `signoff run
+lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
 --early` on the placed SG13G2 database and on the synthesized sky130hd
 netlist, and the floorplan check together with its failing case.
 `.ci/run` installs what it uses and calls it.
