@@ -96,3 +96,24 @@ plusargs = ["+test=smoke"]
 
 [power]
 workload = "test=workload"
+
+# outline fixed at RTL freeze: 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "core_width_um"
+min = 2277.59
+max = 2277.61
+
+[[goal]]
+figure = "core_height_um"
+min = 1425.05
+max = 1425.07
+
+[[goal]]
+figure = "die_width_um"
+min = 2297.75
+max = 2297.77
+
+[[goal]]
+figure = "die_height_um"
+min = 1447.73
+max = 1447.75

@@ -1,5 +1,7 @@
-# The outline is a 1.6:1 core at 52% starting utilization, macros included,
-# sized from the synthesized cells without the buffers that ABC leaves.
+# The outline was fixed at RTL freeze: a 1.6:1 core at 52% starting
+# utilization of the synthesized cells without ABC's buffers (752,927 um2)
+# and the macros (932,868 um2). The cell area is still measured, for the
+# utilization that the floorplan check holds.
 remove_buffers
 
 set block [ord::get_db_block]
@@ -15,17 +17,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.52
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# core on the site width and row height
-set site_width 0.48
-set row_height 3.78
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+# core on the site width (0.48 um) and row height (3.78 um)
+set core_width 2277.60
+set core_height 1425.06
+set margin_x [expr {21 * 0.48}]
+set margin_y [expr {3 * 3.78}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -36,8 +32,7 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
 # kept in the database for the floorplan check
 odb::dbDoubleProperty_create $block srch_start_cell_area $cell_area
 
-puts [format "srch outline: cells %.0f um2, macros %.0f um2, target core %.0f um2" \
-  $cell_area $macro_area $core_area]
+puts [format "srch outline: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "srch outline: core %.2f x %.2f um, die %.2f x %.2f um, start utilization %.1f%%" \
   $core_width $core_height $die_width $die_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
