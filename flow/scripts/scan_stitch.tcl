@@ -62,11 +62,12 @@ for {set index 0} {$index < 8} {incr index} {
 
 # chain ends
 # A chain must not end on the first stage of a synchronizer, which can go
-# metastable in functional use. A first stage is the first flop of a reset
-# synchronizer (srch_reset_sync) or a flop whose data come from flops of the
-# other clock through at most three gates, which also finds synchronizers
-# written out in the RTL (ack_sync in the AHB slave). The nearest flop
-# before it that is no first stage is moved to the end of the chain.
+# metastable in functional use. A first stage is the first flop of a
+# wrapper (srch_sync, srch_reset_sync) or a flop whose data come from flops
+# of the other clock through at most three gates, which also finds
+# synchronizers written out in the RTL (ack_sync in the AHB slave). The
+# nearest flop before it that is no first stage is moved to the end of the
+# chain.
 set ::srch_flop_clock [dict create]
 foreach clock_name {clk_core hclk} {
   foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
@@ -97,7 +98,7 @@ proc flops_behind {iterm depth} {
 }
 
 proc is_first_stage {name} {
-  if {[regexp {u_first} $name]} {
+  if {[regexp {(g_stage\\?\[0\\?\]|u_first)} $name]} {
     return 1
   }
   if {![dict exists $::srch_flop_clock $name]} {

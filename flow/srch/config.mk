@@ -57,9 +57,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRCH_SCRIPTS)/scan_stitch.tcl
-# Extracted wires at the slow corner's maximum RC load the peak-link
-# outputs and the result SRAM's pins up to 30% beyond the estimates, so
-# repair_design works to limits 35% below Liberty's.
+# Extracted wires load the result SRAM's pins and the peak-link ports well
+# beyond the routing estimates, so repair_design works to limits 35% below
+# Liberty's.
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 35
 export PLACE_DENSITY = 0.55
