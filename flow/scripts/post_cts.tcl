@@ -57,10 +57,12 @@ proc driver_of {net} {
   return ""
 }
 
+# A net qualifies when buffers alone lead up from it to the clk_core port.
+# The hclk tree is built of the same buffers, so the port is checked by name.
 proc ungated {net} {
   for {set level 0} {$level < 64} {incr level} {
     if {[llength [$net getBTerms]]} {
-      return 1
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_core"}]
     }
     set driver [driver_of $net]
     if {$driver eq ""} {
