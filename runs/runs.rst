@@ -73,3 +73,30 @@ parasitics and ideal clocks.
      - not run
      -
      - c1-r2-f1-clock-route-final.rst
+   * - B1
+     - final, sign-off without the decks
+     - +0.07 (global route, own session)
+     -
+     - -0.08 (global route, own session)
+     - 0
+     - 0 (router)
+     - 1,725,036 synthesized with macros
+     - b1-b3-rebuilds.rst
+   * - B3
+     - final, sign-off
+     - -0.412 (sign-off, extracted)
+     - -8.647
+     - +0.022 (sign-off, fast)
+     - 0
+     - 0 (router), LVS clean
+     - 1,082,553 placed, utilization 62.1%
+     - b1-b3-rebuilds.rst
+   * - B4
+     - ``make signoff``, stopped before the decks
+     - not negative (slack passed at every mode and corner)
+     - 0
+     - passed
+     - 0
+     - 0 (router)
+     - 1,725,905 synthesized with macros
+     - b4-release-run.rst
