@@ -2,7 +2,9 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Timing is the
+Each run that decided something has a record in this folder.
+``signoff.csv`` holds the sign-off figures of run B5, written by ``signoff
+run --record``, against which later runs are compared. Timing is the
 func mode at the slow corner for setup and the fast corner for hold, with
 5% derates and the uncertainties. Placement figures use placement
 parasitics and ideal clocks.
@@ -100,3 +102,12 @@ parasitics and ideal clocks.
      - 0 (router)
      - 1,725,905 synthesized with macros
      - b4-release-run.rst
+   * - B5
+     - final, sign-off without the decks
+     - +0.447 (every mode and corner)
+     - 0
+     - -0.030 (fast, 2 endpoints)
+     - 0
+     - 0 (router), decks not finished
+     - 1,083,170 placed
+     - b5-release-run.rst
