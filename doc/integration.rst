@@ -25,7 +25,8 @@ Metal4 and sit on the sides below.
      - ``smp_1x_*`` and ``smp_do_*`` at the mouths of the two sample-buffer
        pin channels, ``dec_in_*`` along the spine between them
    * - east
-     - ``dec_out_*`` opposite the spine, ``pk_*`` below the result SRAM
+     - ``dec_out_*`` opposite the spine, ``pk_*`` between the result SRAM and
+       the spine
    * - south
      - ``clk_core``, ``rst_core_n``, ``st_*``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``

@@ -541,10 +541,10 @@ with margins of 21 sites and 3 rows.
    +---------------------------+   delay line -> lanes (rows of 8)           | dec_out
    | spine: dec_in, stage 1 -> |   ------------------------------> stage 2   | (east)
    +---------------------------+                                              |
-   | SB EV-DO B (R0)           |   funnel, squarer, RMW     | results (R0)    |
-   |~~~~~ EV-DO pin channel ~~~|                            | sorter, report  | pk_ (east)
-   | SB EV-DO A (MX)           | context 1x (MX) | context DO (MX) |          |
-   +---------------------------+-----------------+------------------+--------+
+   | SB EV-DO B (R0)           |   funnel, squarer, RMW                       |
+   |~~~~~ EV-DO pin channel ~~~|                      sorter, report          | pk_ (east)
+   | SB EV-DO A (MX)           | ctx 1x (MX)   | ctx DO (MX)   | results (MX) |
+   +---------------------------+---------------+---------------+--------------+
      smp_ pins at the mouths of the pin channels on the west side
                    south: clk_core, rst_core_n, st_, test and scan
 
@@ -555,9 +555,11 @@ channel's west mouth. The spine between the pairs carries the soft-symbol
 bus, so the bus never needs Metal5 over a macro. The array sits east of the
 column, the context SRAMs face it from the south edge, and the pilot-set
 table and task queue face the scheduler from the north edge, with the AHB
-pins between them. The result SRAM faces the sorter and the peak link in the
-south-east. Every macro is R0 or MX with its pins toward the logic, never
-rotated, and has a 20 um halo.
+pins between them. The result SRAM stands in the south-east corner and faces
+north, toward the sorter and the report logic, and the ``pk_`` pins enter on
+the east edge between it and the spine, so that the link's registers, the
+SRAM's pins and the ports lie together. Every macro is R0 or MX with its
+pins toward the logic, never rotated, and has a 20 um halo.
 
 Power grid
 ==========

@@ -96,10 +96,13 @@ if {$queue_x - $table_x - $table_width < $pin_gap} {
 place_on_grid $table $table_x [expr {$core_top - $table_height}] R0
 place_on_grid $queue $queue_x [expr {$core_top - $queue_height}] R0
 
-# south-east: result SRAM facing the sorter and the peak link below it
-# Its top stays one halo under the spine, so the soft-symbol pins on the
-# east edge are not boxed in, and the sorter and report get the rows
-# between it and the south edge.
+# south-east: result SRAM in the corner, facing the sorter and report
+# MX turns its pins north, toward the logic, and the peak-link pins stand on
+# the east edge between it and the spine, so that the report logic, the
+# SRAM's pins and the ports lie together with no macro between them.
 lassign [macro_size $results] results_width results_height
-set spine_bottom [expr {$core_bottom + 2 * $buffer_height + $pin_channel}]
-place_on_grid $results [expr {$core_right - $results_width}] [expr {$spine_bottom - $halo - $results_height}] R0
+set context_do_right [expr {$context_x + 2 * $context_width + $gap}]
+if {$core_right - $results_width < $context_do_right} {
+  utl::error FLW 104 "no room for the result SRAM east of the context SRAMs"
+}
+place_on_grid $results [expr {$core_right - $results_width}] $core_bottom MX

@@ -31,14 +31,15 @@ set_io_pin_constraint -pin_names [get_ports {smp_do_data* smp_do_valid}] \
 set_io_pin_constraint -pin_names [get_ports {dec_in_data* dec_in_valid}] \
   -region left:[join $spine -]
 
-# east: soft symbols level with the spine, peak link below the result SRAM
+# east: soft symbols level with the spine, peak link between the result
+# SRAM and the spine
 # The result SRAM ends at the core edge, so pins beside it could only
 # leave on Metal5.
 lassign $::env(MACRO_PLACE_HALO) halo
 set_io_pin_constraint -pin_names [get_ports {dec_out_data* dec_out_valid}] \
   -region right:[join $spine -]
 set_io_pin_constraint -pin_names [get_ports {pk_data* pk_valid pk_ready}] \
-  -region right:0-[expr {[lindex $results 1] - $halo}]
+  -region right:[expr {[lindex $results 3] + $halo}]-[lindex $spine 0]
 
 # north: AHB, fabric clock and reset between the table and the task queue
 set_io_pin_constraint -pin_names [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready
