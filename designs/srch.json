@@ -25,7 +25,8 @@
     "rtl/ihp/srch_sram_1p512x32.sv",
     "rtl/ihp/srch_sram_1p64x64.sv",
     "rtl/ihp/srch_sram_2p512x32.sv",
-    "rtl/ihp/srch_sync.sv"
+    "rtl/ihp/srch_sync.sv",
+    "rtl/ihp/srch_sync_clear.sv"
   ],
   "inc": [],
   "clocks": [

@@ -25,7 +25,8 @@
     "rtl/sky130/srch_sram_1p512x32.sv",
     "rtl/sky130/srch_sram_1p64x64.sv",
     "rtl/sky130/srch_sram_2p512x32.sv",
-    "rtl/sky130/srch_sync.sv"
+    "rtl/sky130/srch_sync.sv",
+    "rtl/sky130/srch_sync_clear.sv"
   ],
   "inc": [],
   "clocks": [

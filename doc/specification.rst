@@ -517,7 +517,9 @@ The memory wrappers have these ports, all on ``clk_core``:
 and holds until the next read's data arrive. ``srch_clock_gate`` has
 ``clk``, ``enable``, ``test_enable`` and ``gated_clk``. ``srch_sync`` has
 ``clk``, ``rst_n``, ``d`` and ``q``, with the stage count as parameter
-``STAGES``. ``srch_reset_sync`` has ``clk``, ``rst_n_in``, ``test_mode`` and
+``STAGES``, and ``srch_sync_clear`` adds ``clear``, which empties every
+stage at the next edge. It serves the request and acknowledge toggles of
+the register crossing. ``srch_reset_sync`` has ``clk``, ``rst_n_in``, ``test_mode`` and
 ``rst_n_out``.
 
 Floorplan

@@ -63,9 +63,8 @@ for {set index 0} {$index < 8} {incr index} {
 # chain ends
 # A chain must not end on the first stage of a synchronizer, which can go
 # metastable in functional use. A first stage is the first flop of a
-# wrapper (srch_sync, srch_reset_sync) or a flop whose data come from flops
-# of the other clock through at most three gates, which also finds
-# synchronizers written out in the RTL (ack_sync in the AHB slave). The
+# wrapper (srch_sync, srch_sync_clear, srch_reset_sync) or a flop whose data
+# come from flops of the other clock through at most three gates. The
 # nearest flop before it that is no first stage is moved to the end of the
 # chain.
 set ::srch_flop_clock [dict create]
