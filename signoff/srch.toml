@@ -96,6 +96,61 @@ plusargs = ["+test=smoke"]
 
 [power]
 workload = "test=workload"
+# The chip joins the TopMetal1 straps from TopMetal2 at points not known yet.
+# Each strap is fed only at its two ends, as a ring at the north and south
+# edges would feed it, which gives more drop than any TopMetal2 strap that
+# crosses the block. The straps stand 75.6 um apart, VSS from x = 23.68 and
+# VDD from x = 61.48 um.
+sources.VDD = [
+  ["TopMetal1", 61.48, 12.0], ["TopMetal1", 61.48, 1435.5], ["TopMetal1", 137.08, 12.0],
+  ["TopMetal1", 137.08, 1435.5], ["TopMetal1", 212.68, 12.0], ["TopMetal1", 212.68, 1435.5],
+  ["TopMetal1", 288.28, 12.0], ["TopMetal1", 288.28, 1435.5], ["TopMetal1", 363.88, 12.0],
+  ["TopMetal1", 363.88, 1435.5], ["TopMetal1", 439.48, 12.0], ["TopMetal1", 439.48, 1435.5],
+  ["TopMetal1", 515.08, 12.0], ["TopMetal1", 515.08, 1435.5], ["TopMetal1", 590.68, 12.0],
+  ["TopMetal1", 590.68, 1435.5], ["TopMetal1", 666.28, 12.0], ["TopMetal1", 666.28, 1435.5],
+  ["TopMetal1", 741.88, 12.0], ["TopMetal1", 741.88, 1435.5], ["TopMetal1", 817.48, 12.0],
+  ["TopMetal1", 817.48, 1435.5], ["TopMetal1", 893.08, 12.0], ["TopMetal1", 893.08, 1435.5],
+  ["TopMetal1", 968.68, 12.0], ["TopMetal1", 968.68, 1435.5], ["TopMetal1", 1044.28, 12.0],
+  ["TopMetal1", 1044.28, 1435.5], ["TopMetal1", 1119.88, 12.0], ["TopMetal1", 1119.88, 1435.5],
+  ["TopMetal1", 1195.48, 12.0], ["TopMetal1", 1195.48, 1435.5], ["TopMetal1", 1271.08, 12.0],
+  ["TopMetal1", 1271.08, 1435.5], ["TopMetal1", 1346.68, 12.0], ["TopMetal1", 1346.68, 1435.5],
+  ["TopMetal1", 1422.28, 12.0], ["TopMetal1", 1422.28, 1435.5], ["TopMetal1", 1497.88, 12.0],
+  ["TopMetal1", 1497.88, 1435.5], ["TopMetal1", 1573.48, 12.0], ["TopMetal1", 1573.48, 1435.5],
+  ["TopMetal1", 1649.08, 12.0], ["TopMetal1", 1649.08, 1435.5], ["TopMetal1", 1724.68, 12.0],
+  ["TopMetal1", 1724.68, 1435.5], ["TopMetal1", 1800.28, 12.0], ["TopMetal1", 1800.28, 1435.5],
+  ["TopMetal1", 1875.88, 12.0], ["TopMetal1", 1875.88, 1435.5], ["TopMetal1", 1951.48, 12.0],
+  ["TopMetal1", 1951.48, 1435.5], ["TopMetal1", 2027.08, 12.0], ["TopMetal1", 2027.08, 1435.5],
+  ["TopMetal1", 2102.68, 12.0], ["TopMetal1", 2102.68, 1435.5], ["TopMetal1", 2178.28, 12.0],
+  ["TopMetal1", 2178.28, 1435.5], ["TopMetal1", 2253.88, 12.0], ["TopMetal1", 2253.88, 1435.5]
+]
+sources.VSS = [
+  ["TopMetal1", 23.68, 12.0], ["TopMetal1", 23.68, 1435.5], ["TopMetal1", 99.28, 12.0],
+  ["TopMetal1", 99.28, 1435.5], ["TopMetal1", 174.88, 12.0], ["TopMetal1", 174.88, 1435.5],
+  ["TopMetal1", 250.48, 12.0], ["TopMetal1", 250.48, 1435.5], ["TopMetal1", 326.08, 12.0],
+  ["TopMetal1", 326.08, 1435.5], ["TopMetal1", 401.68, 12.0], ["TopMetal1", 401.68, 1435.5],
+  ["TopMetal1", 477.28, 12.0], ["TopMetal1", 477.28, 1435.5], ["TopMetal1", 552.88, 12.0],
+  ["TopMetal1", 552.88, 1435.5], ["TopMetal1", 628.48, 12.0], ["TopMetal1", 628.48, 1435.5],
+  ["TopMetal1", 704.08, 12.0], ["TopMetal1", 704.08, 1435.5], ["TopMetal1", 779.68, 12.0],
+  ["TopMetal1", 779.68, 1435.5], ["TopMetal1", 855.28, 12.0], ["TopMetal1", 855.28, 1435.5],
+  ["TopMetal1", 930.88, 12.0], ["TopMetal1", 930.88, 1435.5], ["TopMetal1", 1006.48, 12.0],
+  ["TopMetal1", 1006.48, 1435.5], ["TopMetal1", 1082.08, 12.0], ["TopMetal1", 1082.08, 1435.5],
+  ["TopMetal1", 1157.68, 12.0], ["TopMetal1", 1157.68, 1435.5], ["TopMetal1", 1233.28, 12.0],
+  ["TopMetal1", 1233.28, 1435.5], ["TopMetal1", 1308.88, 12.0], ["TopMetal1", 1308.88, 1435.5],
+  ["TopMetal1", 1384.48, 12.0], ["TopMetal1", 1384.48, 1435.5], ["TopMetal1", 1460.08, 12.0],
+  ["TopMetal1", 1460.08, 1435.5], ["TopMetal1", 1535.68, 12.0], ["TopMetal1", 1535.68, 1435.5],
+  ["TopMetal1", 1611.28, 12.0], ["TopMetal1", 1611.28, 1435.5], ["TopMetal1", 1686.88, 12.0],
+  ["TopMetal1", 1686.88, 1435.5], ["TopMetal1", 1762.48, 12.0], ["TopMetal1", 1762.48, 1435.5],
+  ["TopMetal1", 1838.08, 12.0], ["TopMetal1", 1838.08, 1435.5], ["TopMetal1", 1913.68, 12.0],
+  ["TopMetal1", 1913.68, 1435.5], ["TopMetal1", 1989.28, 12.0], ["TopMetal1", 1989.28, 1435.5],
+  ["TopMetal1", 2064.88, 12.0], ["TopMetal1", 2064.88, 1435.5], ["TopMetal1", 2140.48, 12.0],
+  ["TopMetal1", 2140.48, 1435.5], ["TopMetal1", 2216.08, 12.0], ["TopMetal1", 2216.08, 1435.5]
+]
+
+# The kit's extra rules take over an hour on a core of 3.2 mm2 and are left
+# out, as at a release of a design of over 10,000 cells. Metal density is
+# left to the chip's fill.
+[decks]
+extra_rules = false
 
 # outline fixed at RTL freeze: 1.6:1 at 52% starting utilization
 [[goal]]
