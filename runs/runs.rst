@@ -111,3 +111,12 @@ parasitics and ideal clocks.
      - 0 (router), decks not finished
      - 1,083,170 placed
      - b5-release-run.rst
+   * - B6
+     - final, sign-off of timing and layout
+     - +0.249 (slow)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0 (router)
+     - 1,084,216 placed, utilization 62.1%
+     - b6-peak-link-floorplan.rst
