@@ -6,7 +6,8 @@ The plan was reviewed before design work by reading it against the
 requirements, for faults in ordinary operation, at limits, at errors and at
 mode changes, and against its budgets. A second reading of the plan followed
 (findings C1 to C6), and the specification added one finding of its own
-(R9). Each row gives the failing case, its severity, the fix now in the
+(R9). Sign-off runs after RTL freeze found two faults of the plan itself
+(F1 and F2). Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the runs
 of the top-level testbench (``+test=NAME``).
 
@@ -140,3 +141,25 @@ of the top-level testbench (``+test=NAME``).
      - The low word is staged and the high word writes all 64 bits. A
        low-word or energy read latches the other half for the next read.
      - ``collide``
+   * - F1
+     - With the result SRAM on the east edge below the spine, its pins
+       facing south and the ``pk_`` pins below it, the report logic is
+       placed north of the SRAM, so the link and the read data run round
+       it: 31 slew and 23 capacitance misses and 0.506 ns of port skew
+       (run B5).
+     - serious
+     - The result SRAM stands MX in the south-east corner and the ``pk_``
+       pins enter between it and the spine.
+     - sign-off of run B6 (electrical, clocks, slack)
+   * - F2
+     - The plan registers the delay line's lane controls once per group of
+       eight lanes, but synthesis merges equal registers, so the netlist
+       has one flop per control and the copies in the RTL have no
+       partner in the comparison of netlist and RTL (1,143 registers
+       differ in run B5).
+     - minor
+     - Each control is one register and the flow buffers its fan-out to
+       at most eight loads. Equal registers elsewhere (the sample
+       buffers' write word, sign bits of the energy unit, the dispatcher's
+       invalid-task flag) are removed as well.
+     - sign-off ``rtl`` and ``slack``

@@ -593,6 +593,6 @@ Timing budgets
    * - Soft-symbol stage 1 to stage 2
      - about 2.2 mm in one cycle, buffered on Metal3 and Metal5
    * - Delay-line and PN fan-out
-     - registered tree, no net driving more than eight lanes
+     - the taps registered per lane, each lane control and code chip in one register, buffered by the flow so that no net drives more than eight lanes
 
 Port budgets count from the mean clock arrival at the registers.

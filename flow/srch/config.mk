@@ -32,8 +32,8 @@ export VERILOG_FILES = $(RTL_SG13G2)
 export VERILOG_DEFINES = -D SRCH_LANES=$(SRCH_LANES)
 export SDC_FILE = $(SRCH_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 8477
-# Hierarchical synthesis keeps the delay line's duplicated fan-out registers,
-# which a flat run merges into one flop driving every lane.
+# Hierarchical synthesis keeps each unit's path in the cell names, which the
+# macro placement, the layout picture and the sign-off reports go by.
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
