@@ -19,7 +19,7 @@ stamps := $(BUILD_DIR)/stamps
 digest = $(firstword $(shell (echo '$(2)'; cat $(sort $(1)) /dev/null) | sha1sum))
 stamp = mkdir -p $(stamps) && rm -f $(stamps)/$(1).* && touch $(stamps)/$(1).$(2)
 
-.PHONY: all platform synth synth-sky130 floorplan place cts route final clean
+.PHONY: all platform synth synth-sky130 floorplan place cts route final eco clean
 all: place synth-sky130
 
 # platform
@@ -91,6 +91,22 @@ final: $(stamps)/srch-final.$(final_hash)
 $(stamps)/srch-final.$(final_hash): $(stamps)/srch-route.$(route_hash)
 	$(srch_flow) do-final do-gds
 	$(call stamp,srch-final,$(final_hash))
+
+# ECO on the routed database
+# The stage repairs what sign-off sees on extracted wires and the flow's
+# estimates miss. It writes a flow variant of its own, whose final database,
+# netlist, SPEF and GDS the flow's report and stream steps write as for the
+# base run.
+
+eco_hash := $(call digest,$(addprefix flow/scripts/,eco.tcl eco_extract.tcl),$(final_hash))
+eco_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/eco
+
+eco: $(stamps)/srch-eco.$(eco_hash)
+$(stamps)/srch-eco.$(eco_hash): $(stamps)/srch-final.$(final_hash)
+	$(srch_flow) FLOW_VARIANT=eco SRCH_ROUTED_DB=$(srch_results)/6_final.odb \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(srch_flow) FLOW_VARIANT=eco do-6_report do-gds
+	$(call stamp,srch-eco,$(eco_hash))
 
 # sky130hd reference, synthesized only
 

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/srch/results/ihp-sg13g2/srch/base/1_2_yosys.v"
-odb = "build/srch/results/ihp-sg13g2/srch/base/6_final.odb"
-gds = "build/srch/results/ihp-sg13g2/srch/base/6_final.gds"
+odb = "build/srch/results/ihp-sg13g2/srch/eco/6_final.odb"
+gds = "build/srch/results/ihp-sg13g2/srch/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,5 @@
+read_db $::env(SRCH_EXTRACT_DB)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(SRCH_EXTRACT_SPEF)
