@@ -81,9 +81,12 @@ if {$spine < 2 * $halo + 40} {
 # south edge: context SRAMs facing north, east of the south pins
 lassign [macro_size [lindex $contexts 0]] context_width context_height
 lassign [dict values [by_system $contexts]] context_1x context_do
+# Nothing passes between the two, so they stand two halos apart, which
+# leaves the result SRAM in the corner one halo clear of them.
 set context_x [expr {$core_left + $buffer_width + $pin_gap}]
+set context_gap [expr {2 * $halo}]
 place_on_grid $context_1x $context_x $core_bottom MX
-place_on_grid $context_do [expr {$context_x + $context_width + $gap}] $core_bottom MX
+place_on_grid $context_do [expr {$context_x + $context_width + $context_gap}] $core_bottom MX
 
 # north edge: pilot-set table and task queue facing south, AHB pins between
 lassign [macro_size $table] table_width table_height
@@ -101,8 +104,8 @@ place_on_grid $queue $queue_x [expr {$core_top - $queue_height}] R0
 # the east edge between it and the spine, so that the report logic, the
 # SRAM's pins and the ports lie together with no macro between them.
 lassign [macro_size $results] results_width results_height
-set context_do_right [expr {$context_x + 2 * $context_width + $gap}]
-if {$core_right - $results_width < $context_do_right} {
+set context_do_right [expr {$context_x + 2 * $context_width + $context_gap}]
+if {$core_right - $results_width < $context_do_right + $halo} {
   utl::error FLW 104 "no room for the result SRAM east of the context SRAMs"
 }
 place_on_grid $results [expr {$core_right - $results_width}] $core_bottom MX
