@@ -28,4 +28,5 @@ signoff: eco synth-sky130
 	exit $$status
 
 .PHONY: own-checks
-own-checks: check-floorplan check-floorplan-case check-netlists check-netlists-case scan-shift scan-shift-case xcheck xcheck-case
+own-checks: check-floorplan check-floorplan-case check-netlists check-netlists-case scan-shift scan-shift-case xcheck xcheck-case \
+  check-clocks check-clocks-case
