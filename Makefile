@@ -19,7 +19,7 @@ stamps := $(BUILD_DIR)/stamps
 digest = $(firstword $(shell (echo '$(2)'; cat $(sort $(1)) /dev/null) | sha1sum))
 stamp = mkdir -p $(stamps) && rm -f $(stamps)/$(1).* && touch $(stamps)/$(1).$(2)
 
-.PHONY: all platform synth synth-sky130 floorplan place cts route final eco clean
+.PHONY: all platform synth synth-sky130 floorplan place cts route final eco handoff clean
 all: place synth-sky130
 
 # platform
@@ -108,6 +108,20 @@ $(stamps)/srch-eco.$(eco_hash): $(stamps)/srch-final.$(final_hash)
 	$(srch_flow) FLOW_VARIANT=eco do-6_report do-gds
 	$(call stamp,srch-eco,$(eco_hash))
 
+# hand-off views
+# The views are written from the ECO stage's final database. The script
+# fills a folder of its own and names it handoff only once every view is
+# complete and checked.
+
+handoff_hash := $(call digest,$(addprefix flow/scripts/,handoff_views.tcl handoff_timing.tcl) \
+  $(addprefix flow/constraints/,srch_func.sdc srch_shift.sdc srch_common.sdc),$(eco_hash))
+
+handoff: $(stamps)/srch-handoff.$(handoff_hash)
+$(stamps)/srch-handoff.$(handoff_hash): $(stamps)/srch-eco.$(eco_hash)
+	$(srch_flow) FLOW_VARIANT=eco SRCH_HANDOFF_DIR=$(BUILD_DIR)/handoff \
+	  RUN_SCRIPT=$(abspath flow/scripts/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff run
+	$(call stamp,srch-handoff,$(handoff_hash))
+
 # sky130hd reference, synthesized only
 
 sky130_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -149,7 +163,8 @@ check-floorplan-case: place
 	  echo "check_floorplan passed a rotated macro"; exit 1; fi
 
 clean:
-	rm -rf $(BUILD_DIR)/srch $(BUILD_DIR)/srch_sky130 $(BUILD_DIR)/platform $(stamps)
+	rm -rf $(BUILD_DIR)/srch $(BUILD_DIR)/srch_sky130 $(BUILD_DIR)/platform $(BUILD_DIR)/handoff \
+	  $(BUILD_DIR)/handoff.partial $(stamps)
 
 include mk/checks.mk
 include mk/own_checks.mk

@@ -171,3 +171,30 @@ functional mode and ``srch_shift.sdc`` for scan shift, both built on
 crossings between ``clk_core`` and ``hclk`` are bounded by
 ``set_max_delay -ignore_clock_latency`` with the hold check removed, and
 never cut by clock groups.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+database of the ECO stage. ``srch.gds`` is the streamed layout and
+``srch.lef`` its abstract, with the signal pins on Metal3 and Metal4,
+whole-layer obstructions on Metal1 to Metal5, and the TopMetal1 straps as
+the ``VDD`` and ``VSS`` pins with no obstruction on that layer. ``srch.v``
+is the routed netlist without fill cells and antenna diodes, so it serves
+timing and simulation but not LVS. The parasitics are extracted with
+OpenRCX and the kit's nominal rules. ``srch_slow.spef`` and
+``srch_fast.spef`` carry 12% more and 12% less capacitance than
+``srch_typ.spef``, and the scale is held in each file's capacitance unit.
+``srch_func.sdc`` and ``srch_shift.sdc`` are the two modes' constraints as
+written by the timer with all three corners annotated, so each file stands
+alone and names the register against which the port budgets are set.
+``srch_slow.lib``, ``srch_fast.lib`` and ``srch_typ.lib`` are timing models
+of the functional mode, each written with only its own corner loaded,
+because a model written with several corners takes the slow clock-to-output
+time at the fast corner too. The models leave out the ports' driving cells,
+so their clock insertion and clock-to-output times start at the block's
+pins, and they carry no derates, which the chip's constraints must supply.
+They contain no scan shift timing and no arcs from ``scan_in`` or to
+``scan_out``. The abstract's obstructions also cover the signal pins on
+Metal3 and Metal4, because the installed OpenROAD writes no cut-outs
+around them, and pin access from the chip's router was not tried.

@@ -1,0 +1,55 @@
+set corners $::env(SRCH_CORNERS)
+
+# corners and parasitics
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(SRCH_FINAL_DB)
+foreach corner $corners {
+  read_spef -corner $corner $::env(SRCH_VIEWS_DIR)/srch_$corner.spef
+}
+
+# constraints
+# The project's files are read after the wires, because the port budgets
+# are set against a register picked from the propagated clock tree. A
+# written file must stand alone, and any warning while it is read fails the
+# session.
+if {[info exists ::env(SRCH_MODE)]} {
+  set ::clock_tree_built 1
+  source flow/constraints/srch_$::env(SRCH_MODE).sdc
+  set_propagated_clock [all_clocks]
+} else {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $::env(SRCH_READ_SDC)} result]
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {$failed} {
+    utl::error FLW 141 "$::env(SRCH_READ_SDC) does not read: $result"
+  }
+  if {[regexp -line {^\[(WARNING|ERROR) .*$} $messages line]} {
+    utl::error FLW 142 "$::env(SRCH_READ_SDC) does not read cleanly: $line"
+  }
+}
+
+# worst slack
+foreach corner $corners {
+  set scene [lindex [get_scenes $corner] 0]
+  puts [format "srch handoff slack: %s setup %.4f hold %.4f" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+}
+
+# views
+if {[info exists ::env(SRCH_WRITE_SDC)]} {
+  write_sdc -no_timestamp $::env(SRCH_WRITE_SDC)
+}
+if {[info exists ::env(SRCH_WRITE_LIB)]} {
+  if {[llength $corners] != 1} {
+    utl::error FLW 143 "a timing model needs exactly one corner loaded, not $corners"
+  }
+  write_timing_model -scene $corners -library_name srch_$corners -cell_name srch \
+    $::env(SRCH_WRITE_LIB)
+}
