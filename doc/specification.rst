@@ -531,7 +531,9 @@ RTL at 24 lanes (run B4): 51,391 cells, of which the standard cells without
 the buffers that synthesis leaves cover 752,927 um2, and the nine macros
 932,868 um2. The core is 2,277.60 x 1,425.06 um (3.246 mm2, aspect 1.598,
 51.9% starting utilization) and the die 2,297.76 x 1,447.74 um (3.327 mm2),
-with margins of 21 sites and 3 rows.
+with margins of 21 sites and 3 rows. The two RTL changes made after freeze
+keep the same 8,155 flip-flops, and run B8 synthesized 51,629 cells, so the
+outline stands.
 
 .. code-block:: text
 

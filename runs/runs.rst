@@ -3,7 +3,7 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the sign-off figures of run B7, written by ``signoff
+``signoff.csv`` holds the sign-off figures of run B8, written by ``signoff
 run --record``, against which later runs are compared. Timing is the
 func mode at the slow corner for setup and the fast corner for hold, with
 5% derates and the uncertainties. Placement figures use placement
@@ -129,3 +129,12 @@ parasitics and ideal clocks.
      - 0 (router, DRC and LVS clean)
      - 1,078,224 placed, utilization 62.0%
      - b7-release-run.rst
+   * - B8
+     - ``make signoff``, every check, SIGNOFF OPEN
+     - +0.401 (slow)
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0 (router, DRC and LVS clean)
+     - 1,082,740 placed, utilization 62.1%
+     - b8-release-run.rst
