@@ -48,9 +48,12 @@ Figures: 51,391 synthesized cells, die 3,326,560 um2 and core 3,245,717 um2
 (2,277.60 x 1,425.06 um), 1,083,170 um2 of placed cells, 3,147,770 um of
 wire. The project's own checks passed on this build: the floorplan check
 (start utilization 51.94%, aspect 1.598, chains of 1,003, 1,005 x 7 and 88
-flops), the netlist check of both kits, the scan shift simulation of the
-final netlist (0 of 256 bits wrong on every chain) and the four-state reset
-check of the final netlist; each failing case failed as it must.
+flops), the netlist check of both kits, the scan shift simulation (0 of 256
+bits wrong on every chain) and the four-state reset check; each failing
+case failed as it must. At this commit ``make signoff`` pointed the scan
+shift at the placed database and the four-state check at the synthesized
+netlist, not at the final ones. Both checks read the final database and
+netlist from run B7 on.
 
 .. image:: b5_routed.png
    :width: 640
