@@ -41,10 +41,16 @@ The block is implemented flat as one level.
      - 24, 32 or 40 correlator lanes, 24 in this release
 
 ``LANES`` is set by the macro ``SRCH_LANES`` at elaboration, and the value is
-read back in the capability register. The first synthesis of the full design
-at 32 lanes (run P1) gave 55,279 SG13G2 cells, far above the planned 31,000, and 24
-lanes comes nearest to the plan, so this release has 24 lanes. The RTL and
-the testbench also run at 32 and 40 lanes.
+read back in the capability register. The RTL and the testbench also run at
+32 and 40 lanes.
+
+The planned size is about 52,000 cells at 24 lanes. The requirements
+estimated about 31,000 cells, but the first synthesis of the full design, at
+32 lanes (run P1), gave 55,279 SG13G2 cells with 8,773 flip-flops. This
+release therefore has 24 lanes, the fewest that the architecture permits.
+The first synthesis at 24 lanes (run P2) gave 50,196 cells with 8,148
+flip-flops. The frozen RTL gave 51,391 cells and, after its two later
+changes, 51,629 (section Floorplan), which the planned size rounds up.
 
 Time and samples
 ================
