@@ -162,6 +162,46 @@ check-floorplan-case: place
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a rotated macro"; exit 1; fi
 
+# per-unit cell table of the specification
+
+unit_table_run ?= B9
+unit_netlist ?= $(srch_results)/1_2_yosys.v
+# the slow corner, which synthesis maps to
+unit_libs := $(platform_dir)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(sg13g2_macros),$(platform_dir)/lib/$(macro)_slow_1p08V_125C.lib)
+unit_table = /usr/bin/python3 scripts/unit_table.py --run $(unit_table_run)
+
+.PHONY: unit-table check-unit-table check-unit-table-case unit-table-case
+unit-table: synth
+	$(unit_table) --out doc/unit_table.rst $(unit_netlist) $(unit_libs)
+
+# The committed table must be the one that this build's netlist gives.
+check-unit-table: synth
+	mkdir -p $(own_checks)
+	$(unit_table) --out $(own_checks)/unit_table.rst $(unit_netlist) $(unit_libs)
+	diff doc/unit_table.rst $(own_checks)/unit_table.rst
+
+# The comparison must fail on a netlist with one more cell in a lane.
+check-unit-table-case: synth
+	mkdir -p $(own_checks)/unit_table_extra_cell
+	sed -f tests/cases/unit_table_extra_cell.sed $(unit_netlist) > $(own_checks)/unit_table_extra_cell/$(notdir $(unit_netlist))
+	$(unit_table) --out $(own_checks)/unit_table_extra_cell.rst \
+	  $(own_checks)/unit_table_extra_cell/$(notdir $(unit_netlist)) $(unit_libs)
+	diff doc/unit_table.rst $(own_checks)/unit_table_extra_cell.rst; \
+	if [ $$? -ne 1 ]; then echo "check-unit-table passed a table that misses a cell"; exit 1; fi
+
+# The table must not be written when an instance lies outside every row.
+unit-table-case: synth
+	mkdir -p $(own_checks)
+	sed -f tests/cases/unit_table_unknown_path.sed $(unit_netlist) > $(own_checks)/unit_table_unknown_path.v
+	rm -f $(own_checks)/unit_table_case.rst
+	$(unit_table) --out $(own_checks)/unit_table_case.rst $(own_checks)/unit_table_unknown_path.v $(unit_libs) \
+	  > $(own_checks)/unit-table-case.log; \
+	status=$$?; cat $(own_checks)/unit-table-case.log; \
+	if [ $$status -ne 1 ] || [ -e $(own_checks)/unit_table_case.rst ] || \
+	  ! grep -q '^FAIL: [0-9]* cells of u_bypass in no row$$' $(own_checks)/unit-table-case.log; then \
+	  echo "unit_table passed a netlist with cells outside every row"; exit 1; fi
+
 clean:
 	rm -rf $(BUILD_DIR)/srch $(BUILD_DIR)/srch_sky130 $(BUILD_DIR)/platform $(BUILD_DIR)/handoff \
 	  $(BUILD_DIR)/handoff.partial $(stamps)

@@ -50,7 +50,8 @@ estimated about 31,000 cells, but the first synthesis of the full design, at
 release therefore has 24 lanes, the fewest that the architecture permits.
 The first synthesis at 24 lanes (run P2) gave 50,196 cells with 8,148
 flip-flops. The frozen RTL gave 51,391 cells and, after its two later
-changes, 51,629 (section Floorplan), which the planned size rounds up.
+changes, 51,629 (section Floorplan), which the planned size rounds up. Section
+Cells per unit shows where the cells go.
 
 Time and samples
 ================
@@ -527,6 +528,44 @@ and holds until the next read's data arrive. ``srch_clock_gate`` has
 stage at the next edge. It serves the request and acknowledge toggles of
 the register crossing. ``srch_reset_sync`` has ``clk``, ``rst_n_in``, ``test_mode`` and
 ``rst_n_out``.
+
+Cells per unit
+==============
+
+The table counts the instances of the synthesized SG13G2 netlist of run B9,
+which has the RTL and synthesis settings of run B8, by the unit that holds
+them. Synthesis keeps the hierarchy, so every cell is assigned by the
+instance path of its module (a cell of
+``u_array/gen_group[0].gen_lane[3].u_lane`` counts to the lanes). The clock
+gates and synchronizers, and every SRAM wrapper with its capture flops, are
+counted in rows of their own, apart from the unit that instantiates them.
+The last row of standard cells holds the cells that belong to no unit: the
+tie cell and buffers that hold ``scan_out`` low until the scan chains are
+stitched in placement, and the OR of the units' busy flags in ``u_array``.
+Areas are Liberty areas at the slow corner, the one that synthesis maps to.
+Buffers are the cells whose Liberty function is a plain buffer. They are
+included in the cell counts and areas, although the floorplan step removes
+them (``REMOVE_ABC_BUFFERS``, ``Removed 3750 buffers`` in the floorplan log
+of run B9).
+
+.. include:: unit_table.rst
+
+The table is written by ``make unit-table``, which writes nothing if a cell
+falls in no row or in two, or if the table's total differs from the number
+of cell instances in the netlist. ``make check-unit-table`` compares the
+table with the one that the current build's netlist gives.
+
+The lanes take over a quarter of the standard cells, 581 cells and 64
+flip-flops each: the registered sample, the despreading, and the 14-bit I and
+Q accumulators with their adders and dump registers. Nearly all of the
+scheduler is the dispatcher (9,229 cells), whose EV-DO task bank holds 16
+entries of 60 bits, read at two indices, beside the descriptor arithmetic.
+The report unit holds the header bank of 64 x 16 bits with its 64-way read
+multiplexer, the free and finished maps and the search over 64 slots. The
+sorter keeps two sets of four 48-bit peaks and compares each new energy with
+four 32-bit peaks in one cycle, and the delay line holds the stream FIFO,
+the shadow words and the taps. Flip-flops are about half of the
+standard-cell area.
 
 Floorplan
 =========
