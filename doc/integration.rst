@@ -153,6 +153,9 @@ Memories and clock cells of the two kits
    * - reset bypass in test mode
      - ``sky130_fd_sc_hd__mux2_1``
      - ``sg13g2_mux2_1``
+   * - buffers and inverters on data nets
+     - ``sky130_fd_sc_hd__clkbuf_*``, ``sky130_fd_sc_hd__clkinv_*``
+     - ``sg13g2_buf_*``, ``sg13g2_inv_*``
 
 Every wrapper keeps the read latency of two cycles in both kits, so both
 netlists show the same cycles at the ports. The sky130 memories give their
@@ -161,6 +164,20 @@ rising edge at the slow corner, and in both the data are taken by flops at
 the pins one cycle after the memory's clock. The reference is synthesized
 only, so it has no clock tree. The SG13G2 tree is built by the flow from
 the platform's clock buffers.
+
+The synthesized reference also holds buffers and inverters of the sky130
+clock family, which synthesis picks for data nets as it picks any other
+cell. The SG13G2 library has no such family, and its plain buffers and
+inverters serve there.
+``make check-map`` lists the macros (every cell outside
+``sky130_fd_sc_hd``), the clock cells (every ``sky130_fd_sc_hd`` cell with
+``clk`` in its name) and, by their instance names in the kit wrappers, the
+synchronizer stages and the reset bypass of the synthesized reference
+netlist. It fails when one of these types is missing from the table, and
+also when a row names a type that the netlist does not contain, because the
+table describes this netlist and such a row is out of date. On the SG13G2
+side, ``make check-netlists`` shows that no sky130 cell is left in the
+netlist.
 
 Constraints
 ===========

@@ -29,4 +29,4 @@ signoff: eco synth-sky130
 
 .PHONY: own-checks
 own-checks: check-floorplan check-floorplan-case check-netlists check-netlists-case scan-shift scan-shift-case xcheck xcheck-case \
-  check-clocks check-clocks-case
+  check-clocks check-clocks-case check-map check-map-case

@@ -46,3 +46,18 @@ check-clocks-case: eco
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL: u_report/u_result/u_macro/A_CLK leads the registers by .*, outside' \
 	  $(own_checks)/check-clocks-case.log; then \
 	  echo "check_clocks passed the result SRAM clocked from a register's leaf net"; exit 1; fi
+
+# sky130 macros and clock cells against the map of the two kits
+.PHONY: check-map check-map-case
+check-map: synth-sky130
+	tclsh scripts/check_map.tcl $(sky130_results)/1_2_yosys.v doc/integration.rst
+
+# The check must reject clock gates turned into the type without scan enable.
+check-map-case: synth-sky130
+	mkdir -p $(own_checks)
+	sed -f tests/cases/map_gate_without_scan.sed $(sky130_results)/1_2_yosys.v > $(own_checks)/map_gate_without_scan.v
+	tclsh scripts/check_map.tcl $(own_checks)/map_gate_without_scan.v doc/integration.rst > $(own_checks)/check-map-case.log; \
+	status=$$?; cat $(own_checks)/check-map-case.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL: sky130_fd_sc_hd__dlclkp_1 (clock cell) is not in the map$$' $(own_checks)/check-map-case.log \
+	  || ! grep -q '^FAIL: sky130_fd_sc_hd__sdlclkp_1 (map row .*) is not in the netlist$$' $(own_checks)/check-map-case.log; then \
+	  echo "check_map passed clock gates that the map does not name"; exit 1; fi

@@ -107,9 +107,10 @@ Python 3 with NumPy. Only `SIGNOFF PASS` from `signoff` counts as signed
 off. The project's own scripts cover what the command does not: the scan
 shift simulation (`make scan-shift`), the four-state reset check (`make
 xcheck`), the floorplan and scan targets (`make check-floorplan`), the
-SRAMs' early clock on the final database (`make check-clocks`) and the kit
-separation of the two netlists (`make check-netlists`), each with a case
-that must fail. Where the command cannot serve the design, the row in
+SRAMs' early clock on the final database (`make check-clocks`), the kit
+separation of the two netlists (`make check-netlists`) and the map of the
+reference's macros and clock cells to SG13G2 (`make check-map`), each with
+a case that must fail. Where the command cannot serve the design, the row in
 `signoff/pending` starts with `tool:`: the sky130 reference has no routed
 database for a final-netlist simulation, and its synthesized netlist
 passes every bench run instead.
