@@ -189,6 +189,128 @@ crossings between ``clk_core`` and ``hclk`` are bounded by
 ``set_max_delay -ignore_clock_latency`` with the hold check removed, and
 never cut by clock groups.
 
+The table below gives every constraint of the two modes with its reason,
+and what the sky130 reference holds. The reference reads
+``srch_sky130.sdc``, which holds the functional clocks and test controls
+and sources the same common file, and its sign-off configuration repeats
+the port budgets, the driver and the load. ``make signoff`` runs no timing
+on the reference, which is timed only by the early sign-off run of
+``make ci``, with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - SG13G2
+     - Reason
+     - sky130 reference
+   * - ``clk_core`` period
+     - 8.477 ns in func, 40 ns in shift
+     - 96 times the chip rate of 1.2288 Mcps, and the specification's
+       shift period
+     - 8.477 ns
+   * - ``hclk`` period
+     - 20 ns in func, 40 ns in shift
+     - 50 MHz fabric clock, asynchronous to ``clk_core``, and the same
+       shift period
+     - 20 ns
+   * - Clock uncertainty
+     - setup 250 ps on ``clk_core`` and 600 ps on ``hclk``, hold 50 ps on
+       both
+     - the specification's values, which leave skew out because the clocks
+       are propagated at sign-off
+     - same
+   * - Derates
+     - 5% early and late on cell and net delays
+     - every SRAM has slow, typical and fast views like the cells, so one
+       derate covers both
+     - same, and 10% each way on the SRAMs, which have a typical view only
+   * - Input driver
+     - ``sg13g2_buf_4`` on every input, clocks included
+     - port model of the interface
+     - ``sky130_fd_sc_hd__buf_4``
+   * - Output load
+     - 20 fF
+     - port model of the interface
+     - same
+   * - Fanout limit
+     - 8
+     - the SG13G2 Liberty's default limit, which sign-off holds on every
+       net, clock nets included
+     - same, although the sky130hd Liberty sets none
+   * - ``test_mode``, ``scan_en`` in func
+     - case analysis 0
+     - both are held low in functional operation
+     - same, and the reference has no scan chains
+   * - ``test_mode``, ``scan_en`` in shift
+     - case analysis 1
+     - the flops take their scan input, the clock gates are open and the
+       reset synchronizers are bypassed
+     - no shift mode
+   * - ``smp_*``
+     - 3.8 ns in at ``clk_core``
+     - sample ports, the specification's budget
+     - same
+   * - ``dec_in_*``, ``dec_out_*``
+     - 3.4 ns in and out at ``clk_core``
+     - soft-symbol bus, registered at the west edge and again at the east
+       edge, the specification's budget
+     - same
+   * - ``pk_*``
+     - 3.8 ns in (``pk_ready``) and out at ``clk_core``
+     - peak link, the specification's budget
+     - same
+   * - ``st_*``
+     - 4.2 ns in at ``clk_core``
+     - system-time loads, the specification's budget
+     - same
+   * - AHB-Lite, ``irq``
+     - 11.0 ns in and 10.0 ns out at ``hclk``
+     - the specification's budgets for the fabric
+     - same
+   * - ``hresetn``
+     - 11.0 ns in at ``hclk``
+     - released synchronously to ``hclk`` and clears the AHB slave
+       directly, so recovery and removal are timed at ``hclk``
+     - same
+   * - ``scan_in``, ``scan_out``
+     - 10 ns in and out in shift, chains 0 to 7 at ``clk_core`` and chain
+       8 at ``hclk``, and false paths in func
+     - 10 ns of the 40 ns shift period, and the chains shift only in shift
+     - same delays and no false paths, which nothing needs because
+       ``scan_in`` drives nothing and ``scan_out`` is tied low
+   * - ``rst_core_n``
+     - max delay 8.477 ns from the port, no hold check
+     - asserted asynchronously and released through the two-flop reset
+       synchronizer, so one core period bounds its wires (in shift the
+       bypass takes it to every core flop under the same bound)
+     - same
+   * - Crossings, both ways
+     - max delay 8.477 ns without clock latency, no hold check
+     - the toggles pass three-flop synchronizers and the data they qualify
+       are held for at least three cycles of the receiving clock, so one
+       core period bounds the skew between the bits. Hold has no meaning
+       between asynchronous clocks.
+     - same
+   * - ``hresetn`` to ``clk_core``
+     - max delay 19.477 ns without clock latency, no hold check
+     - the 11 ns input budget plus one core period, so the wire to the
+       core's synchronizer gets the bound of the other crossings
+     - same
+   * - Functional ports in shift
+     - false paths from the sample, soft-symbol, peak-link, system-time
+       and AHB-Lite inputs, to every functional output, and from
+       ``hresetn`` to ``hclk``
+     - ``scan_en`` deselects every functional data pin, nothing samples
+       the outputs, and the fabric issues no transfer and holds
+       ``hresetn`` high
+     - no shift mode
+
+The flow reads ``srch_flow.sdc``, which sources ``srch_func.sdc`` with the
+test controls left free, so that repair also sees the shift paths and the
+reset bypass. It removes only the setup check of the scan ports, because
+the 40 ns shift budget would be a false miss at the functional period.
+
 Hand-off views
 ==============
 
