@@ -280,7 +280,8 @@ on the reference, which is timed only by the early sign-off run of
      - same delays and no false paths, which nothing needs because
        ``scan_in`` drives nothing and ``scan_out`` is tied low
    * - ``rst_core_n``
-     - max delay 8.477 ns from the port, no hold check
+     - max delay 8.477 ns from the port without clock latency, no hold
+       check
      - asserted asynchronously and released through the two-flop reset
        synchronizer, so one core period bounds its wires (in shift the
        bypass takes it to every core flop under the same bound)

@@ -70,8 +70,10 @@ set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # core reset
 # rst_core_n is asserted asynchronously and released through the two-flop
-# synchronizer, so only a bound of one core period is kept on its wires.
-set_max_delay 8.477 -from [get_ports rst_core_n]
+# synchronizer, and in shift the bypass takes it to every core flop. Only a
+# bound of one core period is kept on its wires, clock latency aside, as for
+# the crossings.
+set_max_delay 8.477 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # clk_core and hclk crossings

@@ -10,6 +10,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # ports, uncertainty and crossings as in the functional mode, with the
 # reference kit's own port driver
+# The scan ports keep the budgets of the shift mode without its false paths.
+# They time nothing, because scan_in drives no logic and scan_out is tied low.
 set srch_driver sky130_fd_sc_hd__buf_4
 source flow/constraints/srch_common.sdc
 
