@@ -31,19 +31,23 @@ xcheck-case: synth
 
 # SRAM early clock and port-register insertion delay on the final database
 .PHONY: check-clocks check-clocks-case
+# The script runs in the flow's environment, so it takes the slow libraries
+# and the extraction rules from the flow's configuration.
+check_clocks = $(srch_flow) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath scripts/check_clocks.tcl) run
+
 check-clocks: eco
-	SRCH_DB=$(eco_results)/6_final.odb SRCH_PLATFORM=$(platform_dir) SRCH_WORK=$(own_checks)/check-clocks \
-	  openroad -exit -no_init -no_splash scripts/check_clocks.tcl
+	$(check_clocks) SRCH_DB=$(eco_results)/6_final.odb SRCH_WORK=$(own_checks)/check-clocks \
+	  RUN_LOG_NAME_STEM=check_clocks
 
 # The check must reject the result SRAM clocked from a register's leaf net.
 check-clocks-case: eco
 	mkdir -p $(own_checks)
 	SRCH_DB=$(eco_results)/6_final.odb SRCH_BAD_DB=$(own_checks)/early_clock_on_leaf.odb \
 	  openroad -exit -no_init -no_splash tests/cases/early_clock_on_leaf.tcl
-	SRCH_DB=$(own_checks)/early_clock_on_leaf.odb SRCH_PLATFORM=$(platform_dir) SRCH_WORK=$(own_checks)/check-clocks-case \
-	  openroad -exit -no_init -no_splash scripts/check_clocks.tcl > $(own_checks)/check-clocks-case.log; \
+	$(check_clocks) SRCH_DB=$(own_checks)/early_clock_on_leaf.odb SRCH_WORK=$(own_checks)/check-clocks-case \
+	  RUN_LOG_NAME_STEM=check_clocks_case > $(own_checks)/check-clocks-case.log; \
 	status=$$?; cat $(own_checks)/check-clocks-case.log; \
-	if [ $$status -ne 1 ] || ! grep -q '^FAIL: u_report/u_result/u_macro/A_CLK leads the registers by .*, outside' \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL: u_report/u_result/u_macro/A_CLK leads the registers by .*, outside' \
 	  $(own_checks)/check-clocks-case.log; then \
 	  echo "check_clocks passed the result SRAM clocked from a register's leaf net"; exit 1; fi
 

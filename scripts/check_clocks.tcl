@@ -1,6 +1,7 @@
-# usage: SRCH_DB=6_final.odb SRCH_PLATFORM=build/platform/ihp-sg13g2 SRCH_WORK=scratch \
-#   openroad -exit -no_init -no_splash scripts/check_clocks.tcl
-# Run from the project root, where the constraints find one another.
+# usage: make check-clocks, which runs this script in the flow's environment
+# (SLOW_LIB_FILES and RCX_RULES of flow/srch/config.mk and the platform) with
+# SRCH_DB and SRCH_WORK set. Run from the project root, where the
+# constraints find one another.
 
 set failures 0
 proc fail {message} {
@@ -14,23 +15,29 @@ proc stop {message} {
   exit 1
 }
 
+foreach name {SRCH_DB SRCH_WORK SLOW_LIB_FILES RCX_RULES} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+
 # database and slow libraries
 read_db $::env(SRCH_DB)
 set block [ord::get_db_block]
-set platform $::env(SRCH_PLATFORM)
+foreach library $::env(SLOW_LIB_FILES) {
+  if {![file readable $library]} {
+    stop "no slow library $library"
+  }
+  read_liberty $library
+}
 set macros {}
-set libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   lappend macros $inst
-  set library $platform/lib/[$master getName]_slow_1p08V_125C.lib
-  if {$library ni $libraries} {
-    lappend libraries $library
+  if {[get_lib_cells -quiet */[$master getName]] eq ""} {
+    stop "no slow library holds [$master getName]"
   }
-}
-foreach library $libraries {
-  read_liberty $library
 }
 
 # extracted parasitics
@@ -41,7 +48,6 @@ file mkdir $::env(SRCH_WORK)
 set spef $::env(SRCH_WORK)/check_clocks.spef
 set ::env(SRCH_EXTRACT_DB) $::env(SRCH_DB)
 set ::env(SRCH_EXTRACT_SPEF) $spef
-set ::env(RCX_RULES) $platform/rcx_patterns.rules
 file delete $spef
 exec openroad -exit -no_init -no_splash -threads 2 \
   flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
