@@ -122,6 +122,21 @@ $(stamps)/srch-handoff.$(handoff_hash): $(stamps)/srch-eco.$(eco_hash)
 	  RUN_SCRIPT=$(abspath flow/scripts/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff run
 	$(call stamp,srch-handoff,$(handoff_hash))
 
+# layout picture
+# A database named on the command line is drawn as it is, without building
+# the ECO stage first.
+
+picture_db := $(eco_results)/6_final.odb
+picture_dir := $(BUILD_DIR)/picture
+
+.PHONY: picture
+picture: $(if $(filter command line,$(origin picture_db)),,$(stamps)/srch-eco.$(eco_hash))
+	mkdir -p $(picture_dir)
+	SRCH_DB=$(picture_db) SRCH_BOXES=$(picture_dir)/srch_routed.boxes \
+	  openroad -exit -no_init -no_splash scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(picture_dir)/srch_routed.boxes \
+	  -rd png=$(picture_dir)/srch_routed.png -rd width=800
+
 # sky130hd reference, synthesized only
 
 sky130_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

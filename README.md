@@ -130,4 +130,7 @@ and then the project's own checks on the final database. `make handoff`
 writes the hand-off views (GDS, LEF, netlist, SPEF, Liberty and SDC) into
 `build/handoff`. `make place`, `make cts`, `make route`, `make final` and
 `make eco` run the flow stage by stage into `build/`. A stage is redone when
-the content of its inputs changes.
+the content of its inputs changes. `make picture` draws the ECO stage's
+final database, with each unit in its own colour and a legend below the
+outline, into `build/picture/srch_routed.png`. Another database can be drawn
+with `make picture picture_db=PATH`, which leaves the flow alone.
