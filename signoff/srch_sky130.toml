@@ -4,6 +4,9 @@ patience = 4
 
 [files]
 synth = "build/srch_sky130/results/sky130hd/srch/base/1_2_yosys.v"
+# The reference is synthesized only, so its final database is the one that
+# the synthesis step writes, with the netlist linked and nothing placed.
+odb = "build/srch_sky130/results/sky130hd/srch/base/1_synth.odb"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
