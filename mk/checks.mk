@@ -22,7 +22,7 @@ early: place synth-sky130
 signoff: eco synth-sky130
 	status=0; \
 	signoff run signoff/srch.toml --out $(BUILD_DIR)/signoff/srch || status=1; \
-	signoff run signoff/srch_sky130.toml --only lock,design,bench,gatesim,size --out $(BUILD_DIR)/signoff/srch_sky130 || status=1; \
+	signoff run signoff/srch_sky130.toml --only lock,function,logic --out $(BUILD_DIR)/signoff/srch_sky130 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks scan_netlist=$(eco_results)/6_final.odb \
 	  xcheck_netlist=$(eco_results)/6_final.v || status=1; \
 	exit $$status

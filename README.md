@@ -72,9 +72,13 @@ What is open, each row in `signoff/pending`:
   `sdc` stays open on this one item.
 - The locked planned size is 62,000 cells against the requirements' about
   31,000, so the size check is held to 93,000 cells.
-- The sky130 reference is synthesized only, so sign-off's gate-level
-  simulation of its final netlist cannot run (a `tool:` row). Every bench
-  run passes on its synthesized netlist.
+- The sky130 reference is synthesized with `-noabc`, which leaves one
+  flip-flop for the low bits of the dispatcher's segment offsets, bits that
+  never leave 0. The comparison with the RTL (`rtl`) starts from register
+  values that reset never reaches, and reports the pass descriptor's
+  registers in the dispatcher and the delay line as different. A synthesis
+  without `-noabc` removes the bits and passes every check of the function
+  and logic groups.
 
 What was not checked: the kit's extra DRC rules (left out, as at a release
 of a design of over 10,000 cells, because they take over an hour on this
@@ -109,10 +113,7 @@ shift simulation (`make scan-shift`), the four-state reset check (`make
 xcheck`), the floorplan and scan targets (`make check-floorplan`), the
 SRAMs' early clock on the final database (`make check-clocks`) and the kit
 separation of the two netlists (`make check-netlists`), each with a case
-that must fail. Where the command cannot serve the design, the row in
-`signoff/pending` starts with `tool:`: the sky130 reference has no routed
-database for a final-netlist simulation, and its synthesized netlist
-passes every bench run instead.
+that must fail.
 
 ## Test command
 
@@ -126,8 +127,10 @@ failing case. `.ci/run` installs what it uses and calls it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 ECO stage on the routed database, runs the sign-off command on each level
-and then the project's own checks on the final database. `make handoff`
-writes the hand-off views (GDS, LEF, netlist, SPEF, Liberty and SDC) into
-`build/handoff`. `make place`, `make cts`, `make route`, `make final` and
-`make eco` run the flow stage by stage into `build/`. A stage is redone when
-the content of its inputs changes.
+and then the project's own checks on the final database. The sky130
+reference is synthesized only, so it is held to the function and logic
+checks, and the database that its synthesis step writes serves as its
+final database. `make handoff` writes the hand-off views (GDS, LEF,
+netlist, SPEF, Liberty and SDC) into `build/handoff`. `make place`, `make
+cts`, `make route`, `make final` and `make eco` run the flow stage by stage
+into `build/`. A stage is redone when the content of its inputs changes.
