@@ -21,6 +21,5 @@ export VERILOG_DEFINES = -D SRCH_LANES=$(SRCH_LANES)
 export SDC_FILE = $(srch_root)/flow/constraints/srch_sky130.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8477
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
