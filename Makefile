@@ -179,7 +179,7 @@ check-floorplan-case: place
 
 # per-unit cell table of the specification
 
-unit_table_run ?= B9
+unit_table_run ?= B10
 unit_netlist ?= $(srch_results)/1_2_yosys.v
 # the slow corner, which synthesis maps to
 unit_libs := $(platform_dir)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

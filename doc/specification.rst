@@ -532,9 +532,9 @@ the register crossing. ``srch_reset_sync`` has ``clk``, ``rst_n_in``, ``test_mod
 Cells per unit
 ==============
 
-The table counts the instances of the synthesized SG13G2 netlist of run B9,
-which has the RTL and synthesis settings of run B8, by the unit that holds
-them. Synthesis keeps the hierarchy, so every cell is assigned by the
+The table counts the instances of the synthesized SG13G2 netlist of the
+closing run B10 (equal, line for line, to that of run B9, which repeated
+the inputs of run B8), by the unit that holds them. Synthesis keeps the hierarchy, so every cell is assigned by the
 instance path of its module (a cell of
 ``u_array/gen_group[0].gen_lane[3].u_lane`` counts to the lanes). The clock
 gates and synchronizers, and every SRAM wrapper with its capture flops, are
@@ -546,7 +546,7 @@ Areas are Liberty areas at the slow corner, the one that synthesis maps to.
 Buffers are the cells whose Liberty function is a plain buffer. They are
 included in the cell counts and areas, although the floorplan step removes
 them (``REMOVE_ABC_BUFFERS``, ``Removed 3750 buffers`` in the floorplan log
-of run B9).
+of run B10).
 
 .. include:: unit_table.rst
 
