@@ -534,8 +534,8 @@ Cells per unit
 
 The table counts the instances of the synthesized SG13G2 netlist of the
 closing run B10 (equal, line for line, to that of run B9, which repeated
-the inputs of run B8), by the unit that holds them. Synthesis keeps the hierarchy, so every cell is assigned by the
-instance path of its module (a cell of
+the inputs of run B8), by the unit that holds them. Synthesis keeps the
+hierarchy, so every cell is assigned by the instance path of its module (a cell of
 ``u_array/gen_group[0].gen_lane[3].u_lane`` counts to the lanes). The clock
 gates and synchronizers, and every SRAM wrapper with its capture flops, are
 counted in rows of their own, apart from the unit that instantiates them.

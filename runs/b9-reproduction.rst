@@ -46,7 +46,18 @@ follows placement and routing; B8's floorplan change (the context SRAMs two
 halos apart) moved both. The record of a later run must be renewed whenever
 the routing changes, because ``record`` compares this count exactly.
 
-B9 also previewed the corrected locked limits before the closing run
-(below), and its ECO database served the development of the hand-off views
-and the layout picture. Its sign-off was stopped after the checks below, to
-leave the cores to the closing run B10.
+B9 also previewed the corrected locked limits before the closing run. Its
+full sign-off was stopped, to leave the cores to the closing run B10, and
+only these checks ran, in the clone beside the checkout::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  sdc          21 of 21 items passed, 243 s
+   PASS  exceptions   3 of 3 items passed, 243 s
+   PASS  record       5 of 5 items passed, 0 s
+   figures: timed_endpoints=37894 exceptions=23 excepted_endpoints=5569 max_delays_ns=27.954
+
+``sdc`` passes now that the locked limits give ``hresetn`` its 11 ns, and
+the excepted endpoints equal B8's 5,569. ``goals`` could not be judged in
+a run this short, because its figures come from the checks left out. B9's
+ECO database also served the development of the hand-off views and the
+layout picture.
