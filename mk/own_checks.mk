@@ -46,3 +46,26 @@ check-clocks-case: eco
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL: u_report/u_result/u_macro/A_CLK leads the registers by .*, outside' \
 	  $(own_checks)/check-clocks-case.log; then \
 	  echo "check_clocks passed the result SRAM clocked from a register's leaf net"; exit 1; fi
+
+# hand-off views
+handoff_views := $(BUILD_DIR)/handoff
+PYTHON_EXE ?= python3
+
+.PHONY: check-lef check-lef-case
+own-checks: check-lef check-lef-case
+
+check-lef: handoff
+	$(PYTHON_EXE) scripts/check_lef.py $(handoff_views)/srch.lef $(platform_dir)/lef/sg13g2_tech.lef \
+	  $(handoff_views)/srch.gds $(platform_dir)/sg13g2.map
+
+# The check must reject the abstract with the signal pins under whole-layer
+# obstructions.
+check-lef-case: handoff
+	mkdir -p $(own_checks)
+	sed -f tests/cases/lef_whole_layers.sed $(handoff_views)/srch.lef > $(own_checks)/lef_whole_layers.lef
+	$(PYTHON_EXE) scripts/check_lef.py $(own_checks)/lef_whole_layers.lef $(platform_dir)/lef/sg13g2_tech.lef \
+	  $(handoff_views)/srch.gds $(platform_dir)/sg13g2.map > $(own_checks)/check-lef-case.log; \
+	status=$$?; cat $(own_checks)/check-lef-case.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL: dec_in_data\[0\]: the Metal3 obstruction comes within' \
+	  $(own_checks)/check-lef-case.log; then \
+	  echo "check_lef passed signal pins under the obstructions"; exit 1; fi

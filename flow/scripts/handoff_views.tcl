@@ -55,8 +55,9 @@ set block [ord::get_db_block]
 
 # abstract
 # TopMetal1 holds nothing but the supply straps, which are the block's
-# pins, so the whole-layer obstruction that write_abstract_lef puts over
-# them is taken out to leave the straps open to the chip's TopVia2.
+# pins, so it is left without an obstruction to keep the straps open to the
+# chip's TopVia2. write_abstract_lef obstructs it whole like the layers
+# below.
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 set pin_boxes {}
 foreach bterm [$block getBTerms] {
@@ -95,6 +96,83 @@ foreach master [dict keys $masters] {
   }
 }
 
+# Each signal pin gets a cut-out in the obstruction of its layer, from the
+# die edge past the pin's inner end, so that a chip router can reach it
+# along its track. The cut-out clears the pin by the spacing that the
+# layer's table asks beside wide metal over a run as deep as the cut-out.
+set die [$block getDieArea]
+set wide [expr {min([$die dx], [$die dy])}]
+set cut_outs [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set gaps [list [expr {$x0 - [$die xMin]}] west [expr {[$die xMax] - $x1}] east \
+        [expr {$y0 - [$die yMin]}] south [expr {[$die yMax] - $y1}] north]
+      switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
+        west { set x0 [$die xMin] }
+        east { set x1 [$die xMax] }
+        south { set y0 [$die yMin] }
+        north { set y1 [$die yMax] }
+      }
+      set depth [expr {max($x1 - $x0, $y1 - $y0)}]
+      set setback [$layer getSpacing $wide [expr {$depth + [$layer getSpacing]}]]
+      if {[$layer getSpacing $wide [expr {$depth + $setback}]] > $setback} {
+        utl::error FLW 155 "the cut-out of [$bterm getName] on [$layer getName] needs a wider setback"
+      }
+      dict lappend cut_outs [$layer getName] [list [expr {max($x0 - $setback, [$die xMin])}] \
+        [expr {max($y0 - $setback, [$die yMin])}] [expr {min($x1 + $setback, [$die xMax])}] \
+        [expr {min($y1 + $setback, [$die yMax])}]]
+    }
+  }
+}
+
+# the die less the cut-outs, in vertical slabs
+proc obstruction {die holes} {
+  set xs [list [$die xMin] [$die xMax]]
+  foreach hole $holes {
+    lappend xs [lindex $hole 0] [lindex $hole 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  set boxes {}
+  set start ""
+  set previous ""
+  foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+    set spans {}
+    set y [$die yMin]
+    foreach hole [lsort -integer -index 1 $holes] {
+      lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+      if {$hole_x0 > $x0 || $hole_x1 < $x1} continue
+      if {$hole_y0 > $y} {
+        lappend spans [list $y $hole_y0]
+      }
+      set y [expr {max($y, $hole_y1)}]
+    }
+    if {$y < [$die yMax]} {
+      lappend spans [list $y [$die yMax]]
+    }
+    if {$start eq "" || $spans ne $previous} {
+      foreach span $previous {
+        lappend boxes [list $start [lindex $span 0] $x0 [lindex $span 1]]
+      }
+      set start $x0
+      set previous $spans
+    }
+  }
+  foreach span $previous {
+    lappend boxes [list $start [lindex $span 0] [$die xMax] [lindex $span 1]]
+  }
+  return $boxes
+}
+
+proc microns {value} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set text [format %.*f [expr {[string length $units] - 1}] [expr {double($value) / $units}]]
+  string trimright [string trimright $text 0] .
+}
+
 timed srch.lef {
   write_abstract_lef -bloat_occupied_layers $scratch/srch.lef
   set lef [read_text $scratch/srch.lef]
@@ -102,11 +180,21 @@ timed srch.lef {
     utl::error FLW 146 "the abstract has no obstructions"
   }
   set obstructions [string range $lef {*}$span]
-  if {![regsub {\n +LAYER TopMetal1 ;\n +RECT [^\n]*;\n} $obstructions "\n" obstructions]
-      || [regexp -all -inline {LAYER \S+} $obstructions] ne
-         {{LAYER Metal1} {LAYER Metal2} {LAYER Metal3} {LAYER Metal4} {LAYER Metal5}}} {
-    utl::error FLW 147 "the abstract does not obstruct exactly Metal1 to Metal5: $obstructions"
+  set layers [regexp -all -inline {LAYER \S+} $obstructions]
+  if {$layers ne {{LAYER Metal1} {LAYER Metal2} {LAYER Metal3} {LAYER Metal4} {LAYER Metal5} {LAYER TopMetal1}}} {
+    utl::error FLW 147 "the abstract does not obstruct exactly Metal1 to TopMetal1: $obstructions"
   }
+  if {[lsort [dict keys $cut_outs]] ne {Metal3 Metal4}} {
+    utl::error FLW 156 "the signal pins are on [dict keys $cut_outs], not on Metal3 and Metal4"
+  }
+  set obstructions "\n  OBS\n"
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    append obstructions "    LAYER $layer ;\n"
+    foreach box [obstruction $die [expr {[dict exists $cut_outs $layer] ? [dict get $cut_outs $layer] : {}}]] {
+      append obstructions "     RECT  [join [lmap value $box { microns $value }]] ;\n"
+    }
+  }
+  append obstructions "  END\n"
   set lef [string replace $lef {*}$span $obstructions]
   foreach {supply use} {VDD POWER VSS GROUND} {
     if {![regexp "\n  PIN $supply\n(.*?)\n  END $supply\n" $lef -> pin]
