@@ -49,10 +49,11 @@ check-clocks-case: eco
 
 # hand-off views
 handoff_views := $(BUILD_DIR)/handoff
+signoff_run := $(BUILD_DIR)/signoff/srch
 PYTHON_EXE ?= python3
 
-.PHONY: check-lef check-lef-case
-own-checks: check-lef check-lef-case
+.PHONY: check-lef check-lef-case check-handoff check-handoff-case
+own-checks: check-lef check-lef-case check-handoff check-handoff-case
 
 check-lef: handoff
 	$(PYTHON_EXE) scripts/check_lef.py $(handoff_views)/srch.lef $(platform_dir)/lef/sg13g2_tech.lef \
@@ -69,3 +70,22 @@ check-lef-case: handoff
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL: dec_in_data\[0\]: the Metal3 obstruction comes within' \
 	  $(own_checks)/check-lef-case.log; then \
 	  echo "check_lef passed signal pins under the obstructions"; exit 1; fi
+
+# The netlist and parasitics handed off must be those that sign-off timed,
+# in the run in $(signoff_run).
+check-handoff: handoff
+	cmp $(handoff_views)/srch.v $(signoff_run)/layout/final.v
+	for corner in slow fast typ; do \
+	  tclsh scripts/check_spef.tcl $(handoff_views)/srch_$$corner.spef $(signoff_run)/parasitics/$${corner}_*.spef \
+	    clk_core hclk pk_valid 'scan_out[8]' || exit 1; \
+	done
+
+# The check must reject the typical parasitics handed off as the slow ones.
+check-handoff-case: handoff
+	mkdir -p $(own_checks)
+	tclsh scripts/check_spef.tcl $(handoff_views)/srch_typ.spef $(signoff_run)/parasitics/slow_*.spef \
+	  > $(own_checks)/check-handoff-case.log; \
+	status=$$?; cat $(own_checks)/check-handoff-case.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL: line [0-9]*: .* pF against .* pF in sign-off' \
+	  $(own_checks)/check-handoff-case.log; then \
+	  echo "check_spef passed the typical parasitics as the slow ones"; exit 1; fi

@@ -210,13 +210,18 @@ timed srch.lef {
 }
 
 # netlist
-# Fill and antenna diodes are left out, so the netlist serves timing and
-# simulation but not LVS. The kit has no tap cells.
+# Only cells without a signal pin (fill) are left out. The antenna diodes
+# stay, because sign-off times the database with their pins on the nets
+# and the SPEF holds them. The netlist has no supply pins, so it serves
+# timing and simulation but not LVS.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
-        || [string match ENDCAP* [$master getType]]} {
+    set signals [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set mterm
+    }]
+    if {![llength $signals]} {
       lappend physical_only [$master getName]
     }
   }
@@ -226,25 +231,52 @@ timed srch.v {
 }
 
 # parasitics
-# OpenRCX runs in a session of its own on the final database, as in the
-# ECO stage. The kit's rules are nominal, and the slow and fast views take
-# 12% more and 12% less capacitance, as sign-off's max and min RC do.
+# OpenRCX runs in a session of its own on the final database, with the
+# kit's rules as in the ECO stage and in sign-off. The slow and fast views
+# take 12% more and 12% less capacitance than the nominal extraction, as
+# sign-off's max and min RC do. The scale is written into every
+# capacitance, ground and coupling, and the unit stays 1 PF, because an
+# integrator's tools may not expect a scaled unit.
 timed extraction {
   set ::env(SRCH_EXTRACT_DB) $final_db
   set ::env(SRCH_EXTRACT_SPEF) $scratch/srch_nominal.spef
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 \
     $::env(SRCH_SCRIPTS)/eco_extract.tcl >@ stdout 2>@ stderr
 }
-set nominal [read_text $scratch/srch_nominal.spef]
-foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
-  timed srch_$corner.spef {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
-      utl::error FLW 150 "no capacitance unit of 1 PF in the extracted SPEF"
+
+proc scale_spef {source_path target_path scale} {
+  set source [open $source_path]
+  set target [open $target_path w]
+  fconfigure $source -buffersize 1000000
+  fconfigure $target -buffersize 1000000
+  set section ""
+  set units 0
+  while {[gets $source line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set section [lindex [split $line] 0]
+      if {$line eq "*C_UNIT 1 PF"} {
+        incr units
+      }
     }
-    write_text $partial/srch_$corner.spef $scaled
+    if {$section eq "*D_NET" || ($section eq "*CAP" && [string index $line 0] ne "*" && $line ne "")} {
+      set fields [split $line]
+      lset fields end [format %.6g [expr {[lindex $fields end] * $scale}]]
+      set line [join $fields]
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {$units != 1} {
+    utl::error FLW 150 "no capacitance unit of 1 PF in $source_path"
   }
 }
-unset nominal scaled
+
+foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
+  timed srch_$corner.spef {
+    scale_spef $scratch/srch_nominal.spef $partial/srch_$corner.spef $scale
+  }
+}
 
 # constraints
 # Each mode is written with every corner annotated, so that the reference
