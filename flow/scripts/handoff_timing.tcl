@@ -42,6 +42,15 @@ foreach corner $corners {
     [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
 }
 
+# compared ports
+if {[info exists ::env(SRCH_PORTS)]} {
+  source $::env(SRCH_SCRIPTS)/handoff_ports.tcl
+  time_ports_alone $::env(SRCH_PORTS)
+  foreach corner $corners {
+    report_ports $corner [get_scenes $corner] $::env(SRCH_PORTS)
+  }
+}
+
 # views
 if {[info exists ::env(SRCH_WRITE_SDC)]} {
   write_sdc -no_timestamp $::env(SRCH_WRITE_SDC)
@@ -50,6 +59,6 @@ if {[info exists ::env(SRCH_WRITE_LIB)]} {
   if {[llength $corners] != 1} {
     utl::error FLW 143 "a timing model needs exactly one corner loaded, not $corners"
   }
-  write_timing_model -scene $corners -library_name srch_$corners -cell_name srch \
-    $::env(SRCH_WRITE_LIB)
+  write_timing_model -scene $corners -library_name [file rootname [file tail $::env(SRCH_WRITE_LIB)]] \
+    -cell_name srch $::env(SRCH_WRITE_LIB)
 }

@@ -16,20 +16,18 @@ proc timed {label script} {
 
 # Each timing view is written in an openroad session of its own, with only
 # the corners that it needs. A model written with several corners loaded
-# takes the slow corner's clock to output at the fast one too.
-proc timing_session {settings} {
-  set ::env(SRCH_FINAL_DB) $::final_db
-  set ::env(SRCH_VIEWS_DIR) $::partial
-  foreach {name value} $settings {
-    set ::env($name) $value
-  }
-  set output [exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 \
-    $::env(SRCH_SCRIPTS)/handoff_timing.tcl 2>@ stderr]
-  foreach {name value} $settings {
-    unset ::env($name)
-  }
+# takes the slow corner's clock to output at the fast one too. The settings
+# go to the session's environment alone.
+proc session {program script settings} {
+  set assignments [lmap {name value} $settings { string cat $name = $value }]
+  set output [exec env {*}$assignments {*}$program $::env(SRCH_SCRIPTS)/$script 2>@ stderr]
   puts $output
-  return [regexp -all -inline -line {^srch handoff slack: .*$} $output]
+  return [regexp -all -inline -line {^srch handoff (?:slack|port): .*$} $output]
+}
+
+proc timing_session {settings} {
+  session [list $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4] handoff_timing.tcl \
+    [concat [list SRCH_FINAL_DB $::final_db SRCH_VIEWS_DIR $::partial] $settings]
 }
 
 proc read_text {path} {
@@ -282,7 +280,22 @@ foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
 # Each mode is written with every corner annotated, so that the reference
 # register of the port budgets is the one nearest the mean at all three.
 # The written file is then read in a fresh session, which must give the
-# same worst slack.
+# same worst slack. That session then times the ports below on their own
+# (see handoff_ports.tcl), for the comparison with the models.
+set compared {
+  func {
+    smp_1x_data[0] clk_core smp_do_valid clk_core
+    dec_in_data[0] clk_core dec_in_valid clk_core dec_out_data[0] clk_core dec_out_valid clk_core
+    pk_ready clk_core pk_data[0] clk_core pk_valid clk_core
+    st_1x_load clk_core st_do_time[0] clk_core
+    hsel hclk haddr[0] hclk hwdata[0] hclk hrdata[0] hclk hreadyout hclk irq hclk
+  }
+  shift {
+    scan_in[0] clk_core scan_in[7] clk_core scan_in[8] hclk
+    scan_out[0] clk_core scan_out[7] clk_core scan_out[8] hclk
+  }
+}
+set figures [dict create]
 foreach mode {func shift} {
   timed srch_$mode.sdc {
     set written [timing_session [list SRCH_CORNERS {slow fast typ} SRCH_MODE $mode \
@@ -290,10 +303,15 @@ foreach mode {func shift} {
   }
   timed "srch_$mode.sdc read back" {
     set read_back [timing_session [list SRCH_CORNERS {slow fast typ} \
-      SRCH_READ_SDC $partial/srch_$mode.sdc]]
+      SRCH_READ_SDC $partial/srch_$mode.sdc SRCH_PORTS [dict get $compared $mode]]]
   }
-  if {[llength $written] != 3 || $written ne $read_back} {
-    utl::error FLW 151 "srch_$mode.sdc read back gives other slack: $read_back, against $written"
+  set slack [lsearch -all -inline $read_back {srch handoff slack:*}]
+  if {[llength $written] != 3 || $written ne $slack} {
+    utl::error FLW 151 "srch_$mode.sdc read back gives other slack: $slack, against $written"
+  }
+  foreach line [lsearch -all -inline $read_back {srch handoff port:*}] {
+    lassign [lrange $line 3 end] at port figure value
+    dict set figures [list $mode $at $port $figure] flat $value
   }
 }
 
@@ -301,23 +319,106 @@ foreach mode {func shift} {
 # write_timing_model keeps the ports' driving cells, which would put the
 # clk_core driver's delay into every arc, and in OpenSTA neither set_drive
 # nor set_input_transition overrides a driving cell. The models are
-# therefore read from the func constraints without their set_driving_cell
-# lines.
-set undriven [regsub -all -line {^set_driving_cell .*\n} [read_text $partial/srch_func.sdc] {} func]
-if {!$undriven} {
-  utl::error FLW 152 "no set_driving_cell in srch_func.sdc"
-}
-write_text $scratch/srch_func_undriven.sdc $func
-foreach corner {slow fast typ} {
-  timed srch_$corner.lib {
-    timing_session [list SRCH_CORNERS $corner SRCH_READ_SDC $scratch/srch_func_undriven.sdc \
-      SRCH_WRITE_LIB $partial/srch_$corner.lib]
+# therefore read from each mode's constraints without their
+# set_driving_cell lines.
+foreach mode {func shift} {
+  set undriven [regsub -all -line {^set_driving_cell .*\n} [read_text $partial/srch_$mode.sdc] {} sdc]
+  if {!$undriven} {
+    utl::error FLW 152 "no set_driving_cell in srch_$mode.sdc"
+  }
+  write_text $scratch/srch_${mode}_undriven.sdc $sdc
+  foreach corner {slow fast typ} {
+    timed srch_${mode}_$corner.lib {
+      timing_session [list SRCH_CORNERS $corner SRCH_READ_SDC $scratch/srch_${mode}_undriven.sdc \
+        SRCH_WRITE_LIB $partial/srch_${mode}_$corner.lib]
+    }
   }
 }
 
+# models against flat timing
+# Each model is read into OpenSTA under a top of its own, with the hand-off
+# constraints of its mode less their reference registers, which the model
+# does not contain, and the compared ports are timed as in the read-back
+# session.
+set buses [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set direction [string map {INPUT input OUTPUT output INOUT inout} [$bterm getIoType]]
+  if {[regexp {^(.*)\[([0-9]+)\]$} [$bterm getName] -> bus bit]} {
+    if {![dict exists $buses $bus] || [dict get $buses $bus width] <= $bit} {
+      dict set buses $bus [dict create direction $direction width [expr {$bit + 1}]]
+    }
+  } else {
+    dict set buses [$bterm getName] [dict create direction $direction width 0]
+  }
+}
+set names [lsort [dict keys $buses]]
+set declarations [lmap bus $names {
+  dict with buses $bus {
+    format "  %s %s%s;" $direction [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}] $bus
+  }
+}]
+write_text $scratch/srch_top.v "module srch_top ([join $names {, }]);
+[join $declarations \n]
+  srch u_block ([join [lmap bus $names { format .%s(%s) $bus $bus }] {, }]);
+endmodule
+"
+
+foreach mode {func shift} {
+  set sdc [regsub -line {^current_design .*$} [read_text $partial/srch_$mode.sdc] {}]
+  if {![regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $sdc {} sdc]} {
+    utl::error FLW 157 "no reference register in srch_$mode.sdc"
+  }
+  write_text $scratch/srch_${mode}_model.sdc $sdc
+}
+
+proc model_session {settings} {
+  session [list $::env(OPENSTA_EXE) -no_init -no_splash -exit] handoff_model.tcl $settings
+}
+
+foreach mode {func shift} {
+  foreach corner {slow fast typ} {
+    timed "srch_${mode}_$corner.lib against flat timing" {
+      set lines [model_session [list SRCH_MODEL $partial/srch_${mode}_$corner.lib \
+        SRCH_CELLS [lindex $::env([string toupper $corner]_LIB_FILES) 0] \
+        SRCH_TOP $scratch/srch_top.v SRCH_READ_SDC $scratch/srch_${mode}_model.sdc \
+        SRCH_CORNER $corner SRCH_PORTS [dict get $compared $mode]]]
+    }
+    foreach line $lines {
+      lassign [lrange $line 3 end] at port figure value
+      dict set figures [list $mode $at $port $figure] model $value
+    }
+  }
+}
+
+# Every figure must come from both sides.
+set report [open $::env(REPORTS_DIR)/handoff_models.rpt w]
+puts $report [format "%-5s %-4s %-15s %-8s %7s %7s %7s" mode corner port figure flat model diff]
+foreach mode {func shift} {
+  foreach corner {slow fast typ} {
+    foreach {port clock} [dict get $compared $mode] {
+      set pair [expr {[[$block findBTerm $port] getIoType] eq "INPUT" ? {setup hold} : {latest earliest}}]
+      foreach figure $pair {
+        set key [list $mode $corner $port $figure]
+        if {![dict exists $figures $key flat] || ![dict exists $figures $key model]} {
+          utl::error FLW 158 "the $figure figure of $port in $mode at $corner is missing"
+        }
+        dict with figures $key {
+          set line [format "%-5s %-4s %-15s %-8s %7.3f %7.3f %7.3f" $mode $corner $port $figure \
+            $flat $model [expr {$model - $flat}]]
+        }
+        puts $report $line
+        puts "srch handoff model: $line"
+      }
+    }
+  }
+}
+close $report
+
 # complete set
-set expected {srch.gds srch.lef srch.v srch_fast.lib srch_fast.spef srch_func.sdc
-  srch_shift.sdc srch_slow.lib srch_slow.spef srch_typ.lib srch_typ.spef}
+set expected {srch.gds srch.lef srch.v srch_slow.spef srch_fast.spef srch_typ.spef
+  srch_func.sdc srch_shift.sdc srch_func_slow.lib srch_func_fast.lib srch_func_typ.lib
+  srch_shift_slow.lib srch_shift_fast.lib srch_shift_typ.lib}
 set found [lsort [lmap path [glob -directory $partial *] { file tail $path }]]
 if {$found ne [lsort $expected]} {
   utl::error FLW 153 "the views are $found, not $expected"
