@@ -175,26 +175,267 @@ never cut by clock groups.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff`` from the final
-database of the ECO stage. ``srch.gds`` is the streamed layout and
-``srch.lef`` its abstract, with the signal pins on Metal3 and Metal4,
-whole-layer obstructions on Metal1 to Metal5, and the TopMetal1 straps as
-the ``VDD`` and ``VSS`` pins with no obstruction on that layer. ``srch.v``
-is the routed netlist without fill cells and antenna diodes, so it serves
-timing and simulation but not LVS. The parasitics are extracted with
-OpenRCX and the kit's nominal rules. ``srch_slow.spef`` and
-``srch_fast.spef`` carry 12% more and 12% less capacitance than
-``srch_typ.spef``, and the scale is held in each file's capacitance unit.
-``srch_func.sdc`` and ``srch_shift.sdc`` are the two modes' constraints as
-written by the timer with all three corners annotated, so each file stands
-alone and names the register against which the port budgets are set.
-``srch_slow.lib``, ``srch_fast.lib`` and ``srch_typ.lib`` are timing models
-of the functional mode, each written with only its own corner loaded,
-because a model written with several corners takes the slow clock-to-output
-time at the fast corner too. The models leave out the ports' driving cells,
-so their clock insertion and clock-to-output times start at the block's
-pins, and they carry no derates, which the chip's constraints must supply.
-They contain no scan shift timing and no arcs from ``scan_in`` or to
-``scan_out``. The abstract's obstructions also cover the signal pins on
-Metal3 and Metal4, because the installed OpenROAD writes no cut-outs
-around them, and pin access from the chip's router was not tried.
+``make handoff`` writes the views below into ``build/handoff`` from the
+final database of the ECO stage. They are written into
+``build/handoff.partial``, which takes the final name only once every view
+is complete and has passed the script's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Mode
+     - Written by
+     - Leaves out
+   * - ``srch.gds``
+     - all
+     - all
+     - KLayout, in the flow's stream step (the ECO stage's ``6_final.gds``)
+     - metal fill, which is left to the chip
+   * - ``srch.lef``
+     - all
+     - all
+     - OpenROAD ``write_abstract_lef``, obstructions rewritten by
+       ``handoff_views.tcl``
+     - antenna data of the pins, and any pin access other than along the
+       pin's own track from the block's edge
+   * - ``srch.v``
+     - all
+     - all
+     - OpenROAD ``write_verilog``
+     - fill cells and supply connections, so it is no LVS netlist
+   * - ``srch_slow.spef``, ``srch_fast.spef``, ``srch_typ.spef``
+     - one each
+     - all
+     - OpenRCX ``extract_parasitics`` and ``write_spef``, scaled by
+       ``handoff_views.tcl``
+     - the supply nets, and the pins' own capacitance, which Liberty gives
+   * - ``srch_func.sdc``, ``srch_shift.sdc``
+     - all three
+     - one each
+     - OpenSTA ``write_sdc``, in OpenROAD
+     - the comments and reasons of the source constraints
+   * - ``srch_func_slow.lib``, ``srch_func_fast.lib``, ``srch_func_typ.lib``
+     - one each
+     - func
+     - OpenSTA ``write_timing_model``, in OpenROAD
+     - the ports' driving cells, derates, register-to-register paths inside
+       the block, power, and constraints at ``scan_in``
+   * - ``srch_shift_slow.lib``, ``srch_shift_fast.lib``,
+       ``srch_shift_typ.lib``
+     - one each
+     - shift
+     - OpenSTA ``write_timing_model``, in OpenROAD
+     - as the func models, and constraints at the functional inputs
+
+The figures in this section come from ``make handoff`` on the ECO database
+of a clean build of commit 63c80b1, and from a sign-off timing run
+(``signoff run signoff/srch.toml --only timing``) on the same database.
+
+Abstract
+--------
+
+The signal pins are 0.20 um wide and 0.72 um deep at the die edge, on
+Metal3 on the west and east sides and on Metal4 on the south and north
+sides, at a pitch of at least 1.26 um (Metal3) and 1.44 um (Metal4).
+Metal1 to Metal5 are obstructed over the whole block except for one
+cut-out for each signal pin, which runs from the die edge to 0.21 um past
+the pin's inner end and clears the pin by 0.21 um on either side, so it is
+0.62 um wide and 0.93 um deep. 0.21 um is the minimum spacing of both
+layers. Their spacing tables ask 0.24 um beside wide metal only for
+parallel runs of 1 um or more, which a cut-out 0.93 um deep does not give.
+Between the cut-outs of pins at the minimum pitch, 0.64 um of Metal3 and
+0.82 um of Metal4 stay obstructed. A chip router therefore reaches each pin
+along its own track from outside the block, and sees nothing else of the
+block below TopMetal2. TopMetal1 carries no obstruction, because its
+straps are the ``VDD`` and ``VSS`` pins.
+
+``make check-lef`` reads the written abstract and fails when an
+obstruction comes closer than the layer's minimum spacing to a signal pin
+or to the strip between the pin and the nearest die edge, or when any
+metal of the layout on an obstructed or pin layer is left open without
+belonging to a pin. On this build it reported::
+
+  check_lef: 278 signal pins on Metal3 clear by 0.21 um, 149 signal pins on
+  Metal4 clear by 0.21 um, no other metal of Metal1, Metal2, Metal3, Metal4,
+  Metal5, TopMetal1 exposed
+
+``make check-lef-case`` puts the pins back under whole-layer obstructions,
+as ``write_abstract_lef -bloat_occupied_layers`` writes them, and the check
+failed on all 427 signal pins, for example::
+
+  FAIL: dec_in_data[0]: the Metal3 obstruction comes within 0.21 um of the pin
+  or its access from the west edge, at (0,650.27;0.93,650.89)
+
+In a trial chip of six nets, OpenROAD's detailed router connected pins on
+all four sides without a violation through either abstract, because it
+reaches a pin under an obstruction as well, so it cannot tell the two
+apart. Pin access by the chip's own router was not tried.
+
+Netlist and parasitics
+----------------------
+
+Sign-off times its own export of the final database, with parasitics that
+it extracts afresh in one OpenRCX run with the kit's rules
+(``IHP_rcx_patterns.rules``, the same file as the platform's
+``rcx_patterns.rules`` that the flow uses). Before extracting, it sets the
+cut layers' resistance to the kit's values (22 ohm for Cont, 20 ohm for
+Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2), which the flow's
+database holds at the platform's ``set_layer_rc`` values (2, 0.4 and
+0.22 ohm). The extracted resistances are the same either way. Sign-off
+then writes the one extraction for every corner, scaled only in the
+capacitance unit line, and leaves resistance unscaled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sign-off ``*C_UNIT``
+     - Hand-off scale
+     - Total capacitance, hand-off (pF)
+     - Total capacitance, sign-off (pF)
+     - ``clk_core`` net (pF)
+   * - slow
+     - 1.12 PF
+     - 1.12
+     - 529.0640
+     - 529.0640
+     - 0.171285
+   * - fast
+     - 0.88 PF
+     - 0.88
+     - 415.6932
+     - 415.6932
+     - 0.134581
+   * - typ
+     - 1 PF
+     - 1
+     - 472.3786
+     - 472.3786
+     - 0.152933
+
+The hand-off SPEF comes from the same extraction, with the scale written
+into every ground and coupling capacitance and a unit of 1 PF, because an
+integrator's tools may not expect a scaled unit. ``make check-handoff``
+compares every line of each hand-off SPEF with sign-off's of the same
+corner, capacitances as value times unit. Names differ only in the
+hierarchy divider: sign-off writes ``|`` and plain slashes, the hand-off
+``/`` and escaped slashes, as in the netlist. On this build every
+capacitance agreed to within 5e-6 of its value, the rounding to six digits,
+and every other line was equal. ``make check-handoff-case`` offers the
+typical SPEF as the slow one, which failed at the first capacitance.
+
+The netlist leaves out only the cells without a signal pin (fill). It
+keeps the 92 antenna diodes, whose pins sign-off times on the nets and the
+SPEF holds, and ``make check-handoff`` found it equal, byte for byte, to
+the netlist that sign-off wrote from its export.
+
+Timing models
+-------------
+
+Each model is written in an OpenROAD session with only its own corner
+loaded, because a model written with several corners takes the slow
+clock-to-output time at the fast corner too. The session reads the mode's
+hand-off SDC without its ``set_driving_cell`` lines, so the clock
+insertion and clock-to-output times start at the block's pins. The func
+models hold setup and hold at every functional input against its clock,
+the bounds of ``rst_core_n`` and ``hresetn`` into ``clk_core`` as setup,
+and clock-to-output arcs at every output. These include ``scan_out``,
+whose last flops run in func as well, and need no check there. The shift
+models hold setup and hold at ``scan_in[0]`` to ``scan_in[7]`` against
+``clk_core`` and at ``scan_in[8]`` against ``hclk``, the same bounds of
+the two resets, and clock-to-output arcs at ``scan_out`` on the same
+clocks. They keep the arcs to the functional outputs too, which the chip's
+shift constraints must cut as ``srch_shift.sdc`` does. The models carry no
+derates, and the chip's constraints must supply them.
+
+Every ``make handoff`` compares the models with flat timing. Each model is
+read into OpenSTA under a one-cell top with its mode's hand-off SDC, less
+the reference register of the port budgets, which the model does not
+contain. The flat side is the read-back session of the same SDC, which
+reads the final database with the Liberty and the hand-off SPEF of every
+corner. In both, each compared port loses its budget and is timed from its
+clock's edge at the block's clock pin. An input gives its setup and hold
+slack at 0 ns, and an output its latest and earliest arrival into 20 fF.
+The full table of 23 ports, three corners and both modes goes to
+``build/srch/reports/ihp-sg13g2/srch/eco/handoff_models.rpt``. Part of it
+follows, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Mode
+     - Slow, setup slack or latest arrival (flat / model)
+     - Fast, hold slack or earliest arrival (flat / model)
+   * - ``smp_1x_data[0]``
+     - func
+     - 9.114 / 9.214
+     - -0.716 / -0.661
+   * - ``dec_in_data[0]``
+     - func
+     - 9.072 / 9.174
+     - -0.639 / -0.591
+   * - ``dec_out_data[0]``
+     - func
+     - 4.055 / 4.003
+     - 1.455 / 1.465
+   * - ``pk_ready``
+     - func
+     - 7.015 / 7.207
+     - -0.651 / -0.601
+   * - ``pk_data[0]``
+     - func
+     - 3.050 / 3.078
+     - 1.170 / 1.203
+   * - ``st_1x_load``
+     - func
+     - 9.046 / 9.132
+     - -0.709 / -0.662
+   * - ``hsel``
+     - func
+     - 17.850 / 17.924
+     - 0.073 / 0.099
+   * - ``hrdata[0]``
+     - func
+     - 1.050 / 1.102
+     - 0.389 / 0.411
+   * - ``irq``
+     - func
+     - 1.040 / 1.091
+     - 0.389 / 0.411
+   * - ``scan_in[0]``
+     - shift
+     - 40.618 / 40.695
+     - -0.702 / -0.663
+   * - ``scan_in[8]``
+     - shift
+     - 38.547 / 38.624
+     - 0.098 / 0.118
+   * - ``scan_out[0]``
+     - shift
+     - 3.336 / 3.364
+     - 1.213 / 1.246
+   * - ``scan_out[8]``
+     - shift
+     - 2.466 / 2.435
+     - 0.787 / 0.782
+
+Model minus flat, the clock-to-output times lie between -0.053 and
++0.052 ns at every corner. At the inputs the models are optimistic
+everywhere: by up to 0.192 ns of setup slack (``pk_ready``) and 0.199 ns of
+hold slack (``scan_in[7]``) at the slow corner, 0.142 and 0.099 ns at the
+typical corner, and 0.104 and 0.057 ns at the fast corner. The models hold
+times without derates. The chip's derates on the model's arcs restore the
+clock-to-output times, but they do not reach the setup and hold
+constraints at the inputs, where flat timing derates the block's clock
+insertion of about 2 ns at the slow corner, and the path to the first
+register, by 5%. In sessions without derates, the slow func model moved its
+clock-to-output times by up to 0.19 ns and its input figures by no more
+than 0.02 ns, and with the derates left out on both sides, model and flat
+timing agreed to within 0.05 ns at every compared func port at the slow
+corner. Until the models carry that share, the chip's timing of the
+block's inputs must allow at least these differences (0.2 ns at the slow
+corner and 0.1 ns at the fast one for the compared ports), or use the flat
+netlist and SPEF.
