@@ -1,17 +1,17 @@
 name,figure,value
 srch,bench_lanes,24
 srch,bench_realtime_hypotheses,2302.2
-srch,cell_area_um2,1.08274e+06
+srch,cell_area_um2,1.08188e+06
 srch,core_area_um2,3.24572e+06
 srch,die_area_um2,3.32656e+06
-srch,excepted_endpoints,5569
+srch,excepted_endpoints,5567
 srch,exceptions,23
-srch,hold_slack_ns,0.036726
+srch,hold_slack_ns,0.031059
 srch,max_delays_ns,27.954
 srch,period_ns,8.477
-srch,power_mw,73.9725
+srch,power_mw,73.4389
 srch,realtime_hypothesis_ratio,0.999219
-srch,setup_slack_ns,0.400695
+srch,setup_slack_ns,0.521008
 srch,synth_cells,51629
 srch,timed_endpoints,37893
-srch,wire_length_um,3.11574e+06
+srch,wire_length_um,3.11866e+06
