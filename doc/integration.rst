@@ -370,8 +370,8 @@ is complete and has passed the script's own checks.
      - as the func models, and constraints at the functional inputs
 
 The figures in this section come from ``make handoff`` on the ECO database
-of a clean build of commit 63c80b1, and from a sign-off timing run
-(``signoff run signoff/srch.toml --only timing``) on the same database.
+of the closing run B10, and from that run's sign-off (``make signoff``) on
+the same database.
 
 Abstract
 --------
@@ -439,21 +439,21 @@ capacitance unit line, and leaves resistance unscaled:
    * - slow
      - 1.12 PF
      - 1.12
-     - 529.0640
-     - 529.0640
-     - 0.171285
+     - 527.3559
+     - 527.3559
+     - 0.169739
    * - fast
      - 0.88 PF
      - 0.88
-     - 415.6932
-     - 415.6932
-     - 0.134581
+     - 414.3511
+     - 414.3511
+     - 0.133367
    * - typ
      - 1 PF
      - 1
-     - 472.3786
-     - 472.3786
-     - 0.152933
+     - 470.8535
+     - 470.8535
+     - 0.151553
 
 The hand-off SPEF comes from the same extraction, with the scale written
 into every ground and coupling capacitance and a unit of 1 PF, because an
@@ -511,71 +511,72 @@ follows, in ns:
      - Fast, hold slack or earliest arrival (flat / model)
    * - ``smp_1x_data[0]``
      - func
-     - 9.114 / 9.214
-     - -0.716 / -0.661
+     - 9.105 / 9.221
+     - -0.719 / -0.670
    * - ``dec_in_data[0]``
      - func
-     - 9.072 / 9.174
-     - -0.639 / -0.591
+     - 9.008 / 9.124
+     - -0.641 / -0.598
    * - ``dec_out_data[0]``
      - func
-     - 4.055 / 4.003
-     - 1.455 / 1.465
+     - 4.091 / 4.063
+     - 1.471 / 1.487
    * - ``pk_ready``
      - func
-     - 7.015 / 7.207
-     - -0.651 / -0.601
+     - 6.749 / 6.973
+     - -0.664 / -0.619
    * - ``pk_data[0]``
      - func
-     - 3.050 / 3.078
-     - 1.170 / 1.203
+     - 3.063 / 3.109
+     - 1.183 / 1.222
    * - ``st_1x_load``
      - func
-     - 9.046 / 9.132
-     - -0.709 / -0.662
+     - 9.150 / 9.252
+     - -0.741 / -0.702
    * - ``hsel``
      - func
-     - 17.850 / 17.924
-     - 0.073 / 0.099
+     - 17.857 / 17.926
+     - 0.067 / 0.094
    * - ``hrdata[0]``
      - func
-     - 1.050 / 1.102
-     - 0.389 / 0.411
+     - 1.040 / 1.088
+     - 0.388 / 0.410
    * - ``irq``
      - func
-     - 1.040 / 1.091
-     - 0.389 / 0.411
+     - 1.090 / 1.137
+     - 0.404 / 0.426
    * - ``scan_in[0]``
      - shift
-     - 40.618 / 40.695
-     - -0.702 / -0.663
+     - 40.394 / 40.499
+     - -0.652 / -0.615
    * - ``scan_in[8]``
      - shift
-     - 38.547 / 38.624
-     - 0.098 / 0.118
+     - 38.372 / 38.443
+     - 0.146 / 0.174
    * - ``scan_out[0]``
      - shift
-     - 3.336 / 3.364
-     - 1.213 / 1.246
+     - 3.576 / 3.623
+     - 1.281 / 1.319
    * - ``scan_out[8]``
      - shift
-     - 2.466 / 2.435
-     - 0.787 / 0.782
+     - 2.510 / 2.474
+     - 0.794 / 0.788
 
-Model minus flat, the clock-to-output times lie between -0.053 and
-+0.052 ns at every corner. At the inputs the models are optimistic
-everywhere: by up to 0.192 ns of setup slack (``pk_ready``) and 0.199 ns of
-hold slack (``scan_in[7]``) at the slow corner, 0.142 and 0.099 ns at the
-typical corner, and 0.104 and 0.057 ns at the fast corner. The models hold
+Model minus flat, the clock-to-output times lie between -0.035 and
++0.058 ns at every corner. At the inputs the models are optimistic
+everywhere: by up to 0.224 ns of setup slack (``pk_ready``) and 0.180 ns of
+hold slack (``scan_in[7]``) at the slow corner, 0.159 and 0.089 ns at the
+typical corner, and 0.114 and 0.052 ns at the fast corner. The models hold
 times without derates. The chip's derates on the model's arcs restore the
 clock-to-output times, but they do not reach the setup and hold
 constraints at the inputs, where flat timing derates the block's clock
 insertion of about 2 ns at the slow corner, and the path to the first
-register, by 5%. In sessions without derates, the slow func model moved its
-clock-to-output times by up to 0.19 ns and its input figures by no more
-than 0.02 ns, and with the derates left out on both sides, model and flat
-timing agreed to within 0.05 ns at every compared func port at the slow
-corner. Until the models carry that share, the chip's timing of the
-block's inputs must allow at least these differences (0.2 ns at the slow
-corner and 0.1 ns at the fast one for the compared ports), or use the flat
+register, by 5%. On the database of run B9, in sessions without derates,
+the slow func model moved its clock-to-output times by up to 0.19 ns and
+its input figures by no more than 0.02 ns, and with the derates left out on
+both sides, model and flat timing agreed to within 0.05 ns at every
+compared func port at the slow corner. This experiment was not repeated on
+run B10. Until the models carry that share, the chip's timing of the
+block's inputs must allow at least these differences (0.23 ns at the slow
+corner and 0.12 ns at the fast one for the compared ports), or use the flat
 netlist and SPEF.

@@ -4,7 +4,8 @@ signoff_out := $(BUILD_DIR)/signoff-ci
 sky130_netlist := $(BUILD_DIR)/srch_sky130/results/sky130hd/srch/base/1_2_yosys.v
 
 .PHONY: ci model-test function early
-ci: model-test function place early check-floorplan check-floorplan-case check-netlists check-netlists-case
+ci: model-test function place early check-floorplan check-floorplan-case check-netlists check-netlists-case \
+  check-map check-map-case
 
 model-test:
 	/usr/bin/python3 model/test_model.py
