@@ -3,7 +3,7 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the sign-off figures of run B8, written by ``signoff
+``signoff.csv`` holds the sign-off figures of run B10, written by ``signoff
 run --record``, against which later runs are compared. Timing is the
 func mode at the slow corner for setup and the fast corner for hold, with
 5% derates and the uncertainties. Placement figures use placement
@@ -138,3 +138,21 @@ parasitics and ideal clocks.
      - 0 (router, DRC and LVS clean)
      - 1,082,740 placed, utilization 62.1%
      - b8-release-run.rst
+   * - B9
+     - ECO stage (B8's inputs again); sign-off of lock, sdc, exceptions and record only
+     - +0.396 (slow, ECO stage's estimate)
+     - 0
+     - +0.031 (fast, ECO stage's estimate)
+     - 0
+     - not run
+     - as B8
+     - b9-reproduction.rst
+   * - B10
+     - ``make signoff``, every check, SIGNOFF PASS
+     - +0.521 (slow)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (router, DRC and LVS clean)
+     - 1,081,883 placed, utilization 62.1%
+     - b10-closing-run.rst
