@@ -1,6 +1,6 @@
-===============================================
+=================================================
 B9: the B8 build repeated, and the extra endpoint
-===============================================
+=================================================
 
 B9 repeated B8's flow inputs (commit 5f7b72b for every stage) in a clean
 clone of commit 63c80b1 at 8 threads, to trace the one endpoint by which

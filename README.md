@@ -46,8 +46,10 @@ stages were built at commit d7f3448 in a clean clone and signed off with
 This is release 1.0 of the block, tagged `v1.0`. The SG13G2 level is
 signed off: run B10 gave SIGNOFF PASS with every check of `signoff run
 signoff/srch.toml`, the lock check judged against the locked limits, and
-every project check passed on the same build. Nothing stands in
-`signoff/pending`. The sky130 reference, which the requirements leave
+every project check passed on the same build. `signoff run
+signoff/srch.toml --release` on that build also gave SIGNOFF PASS, with
+nothing held open, and `make handoff` wrote the views from its database
+(`runs/release-1.0.rst`). Nothing stands in `signoff/pending`. The sky130 reference, which the requirements leave
 synthesized only, passed every check of the function and logic groups
 (lock, design, size, structure, bench, crossings, equivalence, coverage,
 rtl, mutants and gate-level simulation), and its verdict is PARTIAL
