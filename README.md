@@ -67,8 +67,10 @@ of a design of over 10,000 cells, because they take over an hour on this
 core), metal density (left to the chip's fill), the inside of the SRAM
 macros (the kit's black boxes in DRC and LVS), and the chip's real supply
 feed points, for which the drop analysis feeds each TopMetal1 strap only
-at its two ends. Pin access through the hand-off abstract was tried with
-OpenROAD's detailed router only, not with the chip's router.
+at its two ends. Pin access through the hand-off abstract was tried only
+with OpenROAD's detailed router in a small trial chip, which reached the
+pins through the old, fully obstructed abstract as well, so the trial
+shows little. The chip's own router was not tried.
 
 Known weaknesses: the Liberty models are optimistic at the inputs by up to
 0.23 ns at the slow corner against flat timing, because they carry no
