@@ -73,5 +73,13 @@ What was not run
 The kit's extra DRC rules, metal density and the inside of the SRAM
 macros were not checked, as the README states. The reference level was
 not routed, as the requirements set, so its layout and timing checks were
-not run. A second clean clone of the release commit was not built; the
-release rests on B10's build and on B9's showing that builds repeat.
+not run.
+
+Rebuild
+=======
+
+A clean clone of tag ``v1.0`` rebuilt the block with ``make signoff
+handoff`` (run R1, ``r1-release-rebuild.rst``). Sign-off gave SIGNOFF PASS
+with every figure equal to B10's, the final DEF equals B10's, and the
+hand-off views equal B10's but for the date lines of the SPEF files and
+the time stamp of the GDS.

@@ -156,3 +156,12 @@ parasitics and ideal clocks.
      - 0 (router, DRC and LVS clean)
      - 1,081,883 placed, utilization 62.1%
      - b10-closing-run.rst
+   * - R1
+     - ``make signoff handoff`` from tag ``v1.0``, SIGNOFF PASS
+     - +0.521 (slow)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (router, DRC and LVS clean)
+     - 1,081,883 placed, equal to B10
+     - r1-release-rebuild.rst
