@@ -20,7 +20,7 @@ digest = $(firstword $(shell (echo '$(2)'; cat $(sort $(1)) /dev/null) | sha1sum
 stamp = mkdir -p $(stamps) && rm -f $(stamps)/$(1).* && touch $(stamps)/$(1).$(2)
 
 .PHONY: all platform synth synth-sky130 floorplan place cts route final eco handoff clean
-all: place synth-sky130
+all: place synth-sky130 eco1-src
 
 # platform
 
@@ -223,3 +223,4 @@ clean:
 
 include mk/checks.mk
 include mk/own_checks.mk
+include mk/eco1.mk

@@ -300,6 +300,10 @@ transfer is answered with ERROR, and has no effect, when:
 
 ``hrdata`` is 0 except in the last cycle of a read's OKAY data phase.
 
+Addresses 0x0038 to 0x03FC are unmapped in release 1.0. From release 1.1
+word 14 (0x0038) is the read-only ``PREEMPTS`` register, and 0x003C to
+0x03FC stay unmapped.
+
 Registers
 ---------
 
@@ -316,7 +320,7 @@ read 0 and ignore writes.
    * - 0x0000
      - ``CAPABILITY``
      - RO
-     - [7:0] ``LANES``, [15:8] table entries (64), [23:16] queue depth per system (128), [31:24] version (1)
+     - [7:0] ``LANES``, [15:8] table entries (64), [23:16] queue depth per system (128), [31:24] version (2 from release 1.1, 1 in release 1.0)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -369,6 +373,10 @@ read 0 and ignore writes.
      - ``SWEEPS``
      - RO
      - sweeps completed, wraps
+   * - 0x0038
+     - ``PREEMPTS``
+     - RO
+     - from release 1.1: EV-DO rounds whose first pass was handed to the array while a 1x task was in flight, wraps
    * - 0x0400 + 8 i
      - ``TABLE_LO`` (i = 0 to 63)
      - RW
@@ -561,6 +569,32 @@ new entry. A result slot is never read by a report while the sorter writes
 it, since a slot is reported only after its four writes. Software can read a
 result entry at any time, and gets the last value written.
 
+``PREEMPTS`` (from release 1.1) is incremented at the ``clk_core`` edge
+after the cycle in which the dispatcher loads the first pass of an EV-DO
+round into its pass descriptor, if a 1x task is in flight in that cycle
+(admitted, and its last pass not yet accepted by the array). The outcome
+where this event meets another one is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The round's first pass loads while no 1x task is in flight
+     - not counted; a 1x task admitted later in the round does not count it
+   * - A 1x task is admitted at the edge that ends the load cycle
+     - not counted, since the task is in flight only from that edge
+   * - The round becomes ready in the cycle in which the array accepts the 1x task's last pass
+     - not counted: the descriptor is full in that cycle, so the round's first pass loads one cycle later at the earliest, after the task has finished
+   * - The round's first pass displaces a 1x pass that waits for its samples
+     - counted once, the waiting pass being the task's last one included
+   * - Several tasks of the batch take part in the round
+     - counted once, at the first pass of the round
+   * - A read of ``PREEMPTS`` is taken in the cycle of an increment
+     - the read returns the count before the increment, and the next read returns it
+   * - The count is at 2\ :sup:`32` - 1
+     - it wraps to 0
+
 Resets
 ======
 
@@ -592,6 +626,12 @@ rises.
    * - AHB, ``rst_core_n`` low
      - the access in flight and all new ones are answered with ERROR
      - the core holds its ready state low for 16 ``clk_core`` cycles after its own release, so accesses are answered with ERROR up to at least the 8th ``hclk`` edge after ``rst_core_n`` rises and carried out from the 14th. Between them the outcome depends on the phase of the clocks
+
+``PREEMPTS`` (from release 1.1) is cleared by ``rst_core_n`` alone, and
+reads 0 at the first access carried out after a core reset unless a round
+has been counted since. ``hresetn`` alone does not touch it: the tasks run
+on and the count keeps counting, and the first read carried out after the
+fabric reset returns the running count.
 
 An access is carried out exactly once or not at all. Under ``hresetn``
 alone, an access whose request toggle the core has taken before the

@@ -343,6 +343,45 @@ round has priority over the 1x task's next pass. A preempted 1x task keeps
 its partial energies in its context SRAM, its partial top four in the
 sorter's 1x set, and its round and segment counters in the dispatcher.
 
+Preemption count (from release 1.1)
+-----------------------------------
+
+Release 1.1 counts the EV-DO rounds that interrupt 1x searches, so that
+software can budget its 1x search time. The count is read in ``PREEMPTS``
+(interface specification, section Registers).
+
+The dispatcher hands passes to the array one ahead, through its pass
+descriptor. The count is taken in the cycle in which the dispatcher loads
+the first pass of an EV-DO round into that descriptor, and it is incremented
+at the next ``clk_core`` edge when a 1x task is in flight in that cycle. A
+1x task is in flight from the edge that admits it up to the edge at which
+the array accepts its last pass. A flag in the dispatcher marks that the
+current round has loaded its first pass, and it is cleared when the round
+ends, so each round counts once however many tasks of the batch take part
+in it. Every round of a batch is judged on its own, since each runs on its
+own burst.
+
+Where the event meets another request:
+
+- A round whose first pass loads when no 1x task is in flight is not
+  counted, even if a 1x task is admitted while the round runs. A 1x task
+  admitted at the edge that ends the load cycle is not yet in flight.
+- The array accepts a pass only from a full descriptor, and the descriptor
+  loads only when it is empty or holds a 1x pass that still waits for its
+  samples. A round that becomes ready at the boundary where the array
+  accepts the 1x task's last pass therefore loads its first pass one cycle
+  later at the earliest, when the 1x task has finished, and is not counted.
+- A round that displaces a 1x pass still waiting in the descriptor is
+  counted, the task's last pass included, since that task is still in
+  flight.
+- A register read of ``PREEMPTS`` returns the count as it stands in the cycle
+  in which the core takes the read data. An increment at the edge that ends
+  that cycle shows at the next read.
+- A core reset clears the count, together with the tasks and the batch. A
+  fabric reset alone leaves it counting, since the tasks run on.
+
+The count is 32 bits wide and wraps from 2\ :sup:`32` - 1 to 0.
+
 Throughput
 ----------
 
