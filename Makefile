@@ -108,29 +108,33 @@ $(stamps)/srch-eco.$(eco_hash): $(stamps)/srch-final.$(final_hash)
 	$(srch_flow) FLOW_VARIANT=eco do-6_report do-gds
 	$(call stamp,srch-eco,$(eco_hash))
 
-# hand-off views
+# hand-off views of release 1.0
 # The views are written from the ECO stage's final database. The script
-# fills a folder of its own and names it handoff only once every view is
-# complete and checked.
+# fills a folder of its own and gives it its final name only once every view
+# is complete and checked. make handoff writes those of release 1.1
+# (mk/eco1.mk).
 
-handoff_hash := $(call digest,$(addprefix flow/scripts/,handoff_views.tcl handoff_timing.tcl handoff_ports.tcl handoff_model.tcl) \
-  $(addprefix flow/constraints/,srch_func.sdc srch_shift.sdc srch_common.sdc),$(eco_hash))
+handoff_scripts := $(addprefix flow/scripts/,handoff_views.tcl handoff_timing.tcl handoff_ports.tcl handoff_model.tcl) \
+  $(addprefix flow/constraints/,srch_func.sdc srch_shift.sdc srch_common.sdc)
+handoff_hash := $(call digest,$(handoff_scripts),$(eco_hash))
 
-handoff: $(stamps)/srch-handoff.$(handoff_hash)
+.PHONY: handoff-1.0
+handoff-1.0: $(stamps)/srch-handoff.$(handoff_hash)
 $(stamps)/srch-handoff.$(handoff_hash): $(stamps)/srch-eco.$(eco_hash)
-	$(srch_flow) FLOW_VARIANT=eco SRCH_HANDOFF_DIR=$(BUILD_DIR)/handoff \
+	$(srch_flow) FLOW_VARIANT=eco SRCH_HANDOFF_DIR=$(BUILD_DIR)/handoff-1.0 \
 	  RUN_SCRIPT=$(abspath flow/scripts/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff run
 	$(call stamp,srch-handoff,$(handoff_hash))
 
 # layout picture
-# A database named on the command line is drawn as it is, without building
-# the ECO stage first.
+# The picture is of release 1.1, the final database of eco1. A database
+# named on the command line is drawn as it is, without building the ECO
+# first.
 
-picture_db := $(eco_results)/6_final.odb
+picture_db = $(eco1_results)/6_final.odb
 picture_dir := $(BUILD_DIR)/picture
 
 .PHONY: picture
-picture: $(if $(filter command line,$(origin picture_db)),,$(stamps)/srch-eco.$(eco_hash))
+picture: $(if $(filter command line,$(origin picture_db)),,eco1)
 	mkdir -p $(picture_dir)
 	SRCH_DB=$(picture_db) SRCH_BOXES=$(picture_dir)/srch_routed.boxes \
 	  openroad -exit -no_init -no_splash scripts/layout_boxes.tcl
@@ -151,29 +155,54 @@ $(stamps)/srch_sky130-synth.$(sky130_hash):
 	$(call stamp,srch_sky130-synth,$(sky130_hash))
 
 # checks
+# The own checks judge release 1.0 unless own_release=1.1 is given, which
+# points them at the ECO's netlists, database and views (mk/eco1.mk).
+
+own_release ?= 1.0
+ifeq ($(own_release),1.1)
+own_checks := $(BUILD_DIR)/own-checks-1.1
+own_synth := eco1-synth
+own_synth_netlist = $(eco1_synth_results)/1_2_yosys.v
+own_sky130 := eco1-synth-sky130
+own_sky130_netlist = $(eco1_sky130_results)/1_2_yosys.v
+own_layout := eco1
+own_layout_db = $(eco1_results)/6_final.odb
+own_variant := eco1
+else
+own_checks := $(BUILD_DIR)/own-checks
+own_synth := synth
+own_synth_netlist = $(srch_results)/1_2_yosys.v
+own_sky130 := synth-sky130
+own_sky130_netlist = $(sky130_results)/1_2_yosys.v
+own_layout := place
+own_layout_db = $(BUILD_DIR)/srch/placed.odb
+own_variant := eco
+endif
 
 .PHONY: check-netlists check-netlists-case
-check-netlists: synth synth-sky130
-	tclsh scripts/check_netlist.tcl $(srch_results)/1_2_yosys.v sg13g2
-	tclsh scripts/check_netlist.tcl $(sky130_results)/1_2_yosys.v sky130
+check-netlists: $(own_synth) $(own_sky130)
+	tclsh scripts/check_netlist.tcl $(own_synth_netlist) sg13g2
+	tclsh scripts/check_netlist.tcl $(own_sky130_netlist) sky130
 
 # The check must reject a sky130 netlist with one SG13G2 cell in it.
-check-netlists-case: synth-sky130
-	sed '0,/^\( *\)sky130_fd_sc_hd__[a-z0-9_]* /s//\1sg13g2_buf_1 /' $(sky130_results)/1_2_yosys.v \
-	  > $(BUILD_DIR)/srch_sky130/mixed_kits.v
-	if tclsh scripts/check_netlist.tcl $(BUILD_DIR)/srch_sky130/mixed_kits.v sky130; then \
+check-netlists-case: $(own_sky130)
+	mkdir -p $(own_checks)
+	sed '0,/^\( *\)sky130_fd_sc_hd__[a-z0-9_]* /s//\1sg13g2_buf_1 /' $(own_sky130_netlist) \
+	  > $(own_checks)/mixed_kits.v
+	if tclsh scripts/check_netlist.tcl $(own_checks)/mixed_kits.v sky130; then \
 	  echo "check_netlist passed an SG13G2 cell in the sky130 netlist"; exit 1; fi
 
 .PHONY: check-floorplan check-floorplan-case
-check-floorplan: place
-	SRCH_DB=$(BUILD_DIR)/srch/placed.odb SRCH_CONFIG=flow/srch/config.mk \
+check-floorplan: $(own_layout)
+	SRCH_DB=$(own_layout_db) SRCH_CONFIG=flow/srch/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # The check must reject a macro turned R90.
-check-floorplan-case: place
-	SRCH_DB=$(BUILD_DIR)/srch/placed.odb SRCH_BAD_DB=$(BUILD_DIR)/srch/rotated_macro.odb \
+check-floorplan-case: $(own_layout)
+	mkdir -p $(own_checks)
+	SRCH_DB=$(own_layout_db) SRCH_BAD_DB=$(own_checks)/rotated_macro.odb \
 	  openroad -exit -no_init -no_splash tests/cases/rotated_macro.tcl
-	if SRCH_DB=$(BUILD_DIR)/srch/rotated_macro.odb SRCH_CONFIG=flow/srch/config.mk \
+	if SRCH_DB=$(own_checks)/rotated_macro.odb SRCH_CONFIG=flow/srch/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a rotated macro"; exit 1; fi
 
@@ -219,7 +248,7 @@ unit-table-case: synth
 
 clean:
 	rm -rf $(BUILD_DIR)/srch $(BUILD_DIR)/srch_sky130 $(BUILD_DIR)/platform $(BUILD_DIR)/handoff \
-	  $(BUILD_DIR)/handoff.partial $(stamps)
+	  $(BUILD_DIR)/handoff.partial $(BUILD_DIR)/handoff-1.0 $(BUILD_DIR)/handoff-1.0.partial $(BUILD_DIR)/eco1 $(stamps)
 
 include mk/checks.mk
 include mk/own_checks.mk

@@ -20,3 +20,66 @@ $(stamps)/eco1-src.$(eco1_src_hash):
 	  patch -p1 -s --no-backup-if-mismatch -d $(eco1_src) < $$patch || exit 1; \
 	done
 	$(call stamp,eco1-src,$(eco1_src_hash))
+
+eco1_rtl_sg13g2 = $(sort $(wildcard $(eco1_src)/rtl/*.sv $(eco1_src)/rtl/ihp/*.sv))
+eco1_rtl_sky130 = $(sort $(wildcard $(eco1_src)/rtl/*.sv $(eco1_src)/rtl/sky130/*.sv))
+
+# patched SG13G2 netlist, the ECO's files.synth
+eco1_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/srch/config.mk) WORK_HOME=$(eco1_dir)/srch NUM_CORES=$(NUM_CORES) \
+  RTL_SG13G2="$(eco1_rtl_sg13g2)"
+eco1_synth_results := $(eco1_dir)/srch/results/ihp-sg13g2/srch/base
+eco1_synth_hash := $(call digest,flow/srch/config.mk $(flow_constraints),$(eco1_src_hash) $(platform_hash) $(NUM_CORES) $(SRCH_LANES))
+
+.PHONY: eco1-synth
+eco1-synth: $(stamps)/eco1-synth.$(eco1_synth_hash)
+$(stamps)/eco1-synth.$(eco1_synth_hash): $(stamps)/eco1-src.$(eco1_src_hash) $(stamps)/platform.$(platform_hash)
+	rm -rf $(eco1_dir)/srch
+	$(eco1_flow) do-yosys-canonicalize do-yosys do-1_synth
+	$(call stamp,eco1-synth,$(eco1_synth_hash))
+
+# patched sky130hd reference, synthesized only
+eco1_sky130_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/srch_sky130/config.mk) WORK_HOME=$(eco1_dir)/srch_sky130 NUM_CORES=$(NUM_CORES) \
+  RTL_SKY130="$(eco1_rtl_sky130)"
+eco1_sky130_results := $(eco1_dir)/srch_sky130/results/sky130hd/srch/base
+eco1_sky130_hash := $(call digest,flow/srch_sky130/config.mk $(sky130_constraints),$(eco1_src_hash) $(NUM_CORES) $(SRCH_LANES))
+
+.PHONY: eco1-synth-sky130
+eco1-synth-sky130: $(stamps)/eco1-synth-sky130.$(eco1_sky130_hash)
+$(stamps)/eco1-synth-sky130.$(eco1_sky130_hash): $(stamps)/eco1-src.$(eco1_src_hash)
+	rm -rf $(eco1_dir)/srch_sky130
+	$(eco1_sky130_flow) do-yosys-canonicalize do-yosys do-1_synth
+	$(call stamp,eco1-synth-sky130,$(eco1_sky130_hash))
+
+# ECO on the routed database of release 1.0
+# The patch step copies the changed registers' fan-in cones from the patched
+# netlist into the final database of the repair stage and routes what it
+# touched. The repair stage's own script then repairs the result on
+# extracted wires, and the flow's report and stream steps finish it as for
+# the base run.
+eco1_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/eco1
+eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl eco.tcl eco_extract.tcl),$(eco_hash) $(eco1_synth_hash))
+
+.PHONY: eco1
+eco1: $(stamps)/eco1.$(eco1_hash)
+$(stamps)/eco1.$(eco1_hash): $(stamps)/srch-eco.$(eco_hash) $(stamps)/eco1-synth.$(eco1_synth_hash)
+	rm -rf $(eco1_results) $(BUILD_DIR)/srch/logs/ihp-sg13g2/srch/eco1 $(BUILD_DIR)/srch/reports/ihp-sg13g2/srch/eco1 \
+	  $(BUILD_DIR)/srch/objects/ihp-sg13g2/srch/eco1
+	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco_results)/6_final.odb \
+	  SRCH_PATCHED_DB=$(eco1_synth_results)/1_synth.odb \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco1_patch.tcl) RUN_LOG_NAME_STEM=6_0_eco1 run
+	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1.odb \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(srch_flow) FLOW_VARIANT=eco1 do-6_report do-gds
+	$(call stamp,eco1,$(eco1_hash))
+
+# hand-off views of release 1.1
+handoff_1_1_hash := $(call digest,$(handoff_scripts),$(eco1_hash))
+
+.PHONY: handoff
+handoff: $(stamps)/srch-handoff-1.1.$(handoff_1_1_hash)
+$(stamps)/srch-handoff-1.1.$(handoff_1_1_hash): $(stamps)/eco1.$(eco1_hash)
+	$(srch_flow) FLOW_VARIANT=eco1 SRCH_HANDOFF_DIR=$(BUILD_DIR)/handoff \
+	  RUN_SCRIPT=$(abspath flow/scripts/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff run
+	$(call stamp,srch-handoff-1.1,$(handoff_1_1_hash))

@@ -1,15 +1,14 @@
 # scan shift and four-state reset checks
 
-own_checks := $(BUILD_DIR)/own-checks
-scan_netlist := $(BUILD_DIR)/srch/placed.odb
-xcheck_netlist := $(srch_results)/1_2_yosys.v
+scan_netlist = $(own_layout_db)
+xcheck_netlist = $(own_synth_netlist)
 
 .PHONY: scan-shift scan-shift-case xcheck xcheck-case
-scan-shift: place
+scan-shift: $(own_layout)
 	tclsh scripts/scan_shift.tcl $(scan_netlist) $(own_checks)/scan-shift
 
 # The shift must fail on chains 1 and 2 with their scan inputs swapped.
-scan-shift-case: place
+scan-shift-case: $(own_layout)
 	mkdir -p $(own_checks)
 	tclsh scripts/scan_shift.tcl $(scan_netlist) $(own_checks)/scan-shift-case \
 	  tests/cases/scan_swapped_inputs.sed > $(own_checks)/scan-shift-case.log; \
@@ -17,11 +16,11 @@ scan-shift-case: place
 	if [ $$status -ne 1 ] || ! grep -q 'bits wrong$$' $(own_checks)/scan-shift-case.log; then \
 	  echo "scan_shift did not report the swapped scan inputs"; exit 1; fi
 
-xcheck: synth
+xcheck: $(own_synth)
 	tclsh scripts/xcheck.tcl $(xcheck_netlist) $(own_checks)/xcheck
 
 # The check must fail with the reset of the pk_valid flop tied off.
-xcheck-case: synth
+xcheck-case: $(own_synth)
 	mkdir -p $(own_checks)
 	tclsh scripts/xcheck.tcl $(xcheck_netlist) $(own_checks)/xcheck-case \
 	  tests/cases/xcheck_pk_valid_reset.sed > $(own_checks)/xcheck-case.log; \
@@ -33,16 +32,17 @@ xcheck-case: synth
 .PHONY: check-clocks check-clocks-case
 # The script runs in the flow's environment, so it takes the slow libraries
 # and the extraction rules from the flow's configuration.
-check_clocks = $(srch_flow) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath scripts/check_clocks.tcl) run
+check_clocks = $(srch_flow) FLOW_VARIANT=$(own_variant) RUN_SCRIPT=$(abspath scripts/check_clocks.tcl) run
+own_final_db = $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/$(own_variant)/6_final.odb
 
-check-clocks: eco
-	$(check_clocks) SRCH_DB=$(eco_results)/6_final.odb SRCH_WORK=$(own_checks)/check-clocks \
+check-clocks: $(own_variant)
+	$(check_clocks) SRCH_DB=$(own_final_db) SRCH_WORK=$(own_checks)/check-clocks \
 	  RUN_LOG_NAME_STEM=check_clocks
 
 # The check must reject the result SRAM clocked from a register's leaf net.
-check-clocks-case: eco
+check-clocks-case: $(own_variant)
 	mkdir -p $(own_checks)
-	SRCH_DB=$(eco_results)/6_final.odb SRCH_BAD_DB=$(own_checks)/early_clock_on_leaf.odb \
+	SRCH_DB=$(own_final_db) SRCH_BAD_DB=$(own_checks)/early_clock_on_leaf.odb \
 	  openroad -exit -no_init -no_splash tests/cases/early_clock_on_leaf.tcl
 	$(check_clocks) SRCH_DB=$(own_checks)/early_clock_on_leaf.odb SRCH_WORK=$(own_checks)/check-clocks-case \
 	  RUN_LOG_NAME_STEM=check_clocks_case > $(own_checks)/check-clocks-case.log; \
@@ -53,13 +53,13 @@ check-clocks-case: eco
 
 # sky130 macros and clock cells against the map of the two kits
 .PHONY: check-map check-map-case
-check-map: synth-sky130
-	tclsh scripts/check_map.tcl $(sky130_results)/1_2_yosys.v doc/integration.rst
+check-map: $(own_sky130)
+	tclsh scripts/check_map.tcl $(own_sky130_netlist) doc/integration.rst
 
 # The check must reject clock gates turned into the type without scan enable.
-check-map-case: synth-sky130
+check-map-case: $(own_sky130)
 	mkdir -p $(own_checks)
-	sed -f tests/cases/map_gate_without_scan.sed $(sky130_results)/1_2_yosys.v > $(own_checks)/map_gate_without_scan.v
+	sed -f tests/cases/map_gate_without_scan.sed $(own_sky130_netlist) > $(own_checks)/map_gate_without_scan.v
 	tclsh scripts/check_map.tcl $(own_checks)/map_gate_without_scan.v doc/integration.rst > $(own_checks)/check-map-case.log; \
 	status=$$?; cat $(own_checks)/check-map-case.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL: sky130_fd_sc_hd__dlclkp_1 (clock cell) is not in the map$$' $(own_checks)/check-map-case.log \
@@ -67,20 +67,27 @@ check-map-case: synth-sky130
 	  echo "check_map passed clock gates that the map does not name"; exit 1; fi
 
 # hand-off views
+ifeq ($(own_release),1.1)
+own_handoff := handoff
 handoff_views := $(BUILD_DIR)/handoff
+signoff_run := $(BUILD_DIR)/signoff/srch_eco1
+else
+own_handoff := handoff-1.0
+handoff_views := $(BUILD_DIR)/handoff-1.0
 signoff_run := $(BUILD_DIR)/signoff/srch
+endif
 PYTHON_EXE ?= python3
 
 .PHONY: check-lef check-lef-case check-handoff check-handoff-case
 own-checks: check-lef check-lef-case check-handoff check-handoff-case
 
-check-lef: handoff
+check-lef: $(own_handoff)
 	$(PYTHON_EXE) scripts/check_lef.py $(handoff_views)/srch.lef $(platform_dir)/lef/sg13g2_tech.lef \
 	  $(handoff_views)/srch.gds $(platform_dir)/sg13g2.map
 
 # The check must reject the abstract with the signal pins under whole-layer
 # obstructions.
-check-lef-case: handoff
+check-lef-case: $(own_handoff)
 	mkdir -p $(own_checks)
 	sed -f tests/cases/lef_whole_layers.sed $(handoff_views)/srch.lef > $(own_checks)/lef_whole_layers.lef
 	$(PYTHON_EXE) scripts/check_lef.py $(own_checks)/lef_whole_layers.lef $(platform_dir)/lef/sg13g2_tech.lef \
@@ -92,7 +99,7 @@ check-lef-case: handoff
 
 # The netlist and parasitics handed off must be those that sign-off timed,
 # in the run in $(signoff_run).
-check-handoff: handoff
+check-handoff: $(own_handoff)
 	cmp $(handoff_views)/srch.v $(signoff_run)/layout/final.v
 	for corner in slow fast typ; do \
 	  tclsh scripts/check_spef.tcl $(handoff_views)/srch_$$corner.spef $(signoff_run)/parasitics/$${corner}_*.spef \
@@ -100,7 +107,7 @@ check-handoff: handoff
 	done
 
 # The check must reject the typical parasitics handed off as the slow ones.
-check-handoff-case: handoff
+check-handoff-case: $(own_handoff)
 	mkdir -p $(own_checks)
 	tclsh scripts/check_spef.tcl $(handoff_views)/srch_typ.spef $(signoff_run)/parasitics/slow_*.spef \
 	  > $(own_checks)/check-handoff-case.log; \

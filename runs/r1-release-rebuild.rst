@@ -1,9 +1,10 @@
-====================================
-R1: release 1.0 rebuilt from its tag
-====================================
+=======================================
+R1: release 1.0 rebuilt from its commit
+=======================================
 
 R1 checked that the released design rebuilds from its own checkout. A clean
-clone of tag ``v1.0`` (commit bb855c8), placed beside the checkout, ran
+clone of the release commit bb855c8 (tagged ``v1.0`` in the clone's
+source checkout only; the tag is not in the landed repository), placed beside the checkout, ran
 ``make signoff handoff`` at 8 threads in an empty build folder. The ECO
 stage printed B10's figures::
 

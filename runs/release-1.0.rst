@@ -2,7 +2,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is tagged ``v1.0``. Its views and figures come from the build
+Release 1.0 is commit bb855c8 of the repository. A tag (``v1.0``) is made
+on that commit at hand-off; the landed repository itself holds no tag, so
+the release is named by its commit here and in the README. Its views and figures come from the build
 of the closing run B10 (``b10-closing-run.rst``): flow stages built at
 commit d7f3448 in a clean clone beside the checkout at 8 threads, and
 signed off at commit e28a244. No input of the flow stages changed between
@@ -78,7 +80,7 @@ not run.
 Rebuild
 =======
 
-A clean clone of tag ``v1.0`` rebuilt the block with ``make signoff
+A clean clone of the release commit bb855c8 rebuilt the block with ``make signoff
 handoff`` (run R1, ``r1-release-rebuild.rst``). Sign-off gave SIGNOFF PASS
 with every figure equal to B10's, the final DEF equals B10's, and the
 hand-off views equal B10's but for the date lines of the SPEF files and

@@ -157,7 +157,7 @@ parasitics and ideal clocks.
      - 1,081,883 placed, utilization 62.1%
      - b10-closing-run.rst
    * - R1
-     - ``make signoff handoff`` from tag ``v1.0``, SIGNOFF PASS
+     - ``make signoff handoff`` from the release commit bb855c8, SIGNOFF PASS
      - +0.521 (slow)
      - 0
      - +0.031 (fast)
