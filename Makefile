@@ -113,7 +113,8 @@ $(stamps)/srch-eco.$(eco_hash): $(stamps)/srch-final.$(final_hash)
 # fills a folder of its own and names it handoff only once every view is
 # complete and checked.
 
-handoff_hash := $(call digest,$(addprefix flow/scripts/,handoff_views.tcl handoff_timing.tcl handoff_ports.tcl handoff_model.tcl) \
+handoff_hash := $(call digest,$(addprefix flow/scripts/,handoff_views.tcl handoff_timing.tcl handoff_ports.tcl handoff_model.tcl \
+  handoff_derate.tcl handoff_clock.tcl) \
   $(addprefix flow/constraints/,srch_func.sdc srch_shift.sdc srch_common.sdc),$(eco_hash))
 
 handoff: $(stamps)/srch-handoff.$(handoff_hash)

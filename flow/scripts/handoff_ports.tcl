@@ -14,25 +14,32 @@ proc time_ports_alone {ports} {
   }
 }
 
-proc report_ports {corner scene ports} {
+# {{port figure} ns}
+proc port_figures {scene ports} {
+  set figures [dict create]
   foreach {port clock} $ports {
     set object [get_ports $port]
     if {[get_property $object direction] eq "input"} {
       foreach {figure delay} {setup max hold min} {
         set ends [find_timing_paths -from $object -path_delay $delay -scenes $scene]
         if {[llength $ends]} {
-          puts [format "srch handoff port: %s %s %s %.4f" $corner $port $figure \
-            [expr {[[lindex $ends 0] slack] * 1e9}]]
+          dict set figures [list $port $figure] [expr {[[lindex $ends 0] slack] * 1e9}]
         }
       }
     } else {
       foreach {figure delay} {latest max earliest min} {
         set ends [find_timing_paths -to $object -path_delay $delay -scenes $scene]
         if {[llength $ends]} {
-          puts [format "srch handoff port: %s %s %s %.4f" $corner $port $figure \
-            [expr {[[lindex $ends 0] data_arrival_time] * 1e9}]]
+          dict set figures [list $port $figure] [expr {[[lindex $ends 0] data_arrival_time] * 1e9}]
         }
       }
     }
+  }
+  return $figures
+}
+
+proc report_ports {corner scene ports} {
+  dict for {key value} [port_figures $scene $ports] {
+    puts [format "srch handoff port: %s %s %s %.6f" $corner {*}$key $value]
   }
 }

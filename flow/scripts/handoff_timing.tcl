@@ -42,6 +42,32 @@ foreach corner $corners {
     [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
 }
 
+# drives for the models
+# A model is written without the ports' driving cells. The slews that they
+# give at the ports, and without derates the block's clock-to-output times
+# and each input's arrival at its loads, go to the model's sessions.
+if {[info exists ::env(SRCH_WRITE_DRIVES)]} {
+  source $::env(SRCH_SCRIPTS)/handoff_derate.tcl
+  set channel [open $::env(SRCH_WRITE_DRIVES) w]
+  foreach port [all_inputs] {
+    if {[get_property $port direction] ne "input"} continue
+    set pin [sta::get_port_pin $port]
+    puts $channel [list slew [get_full_name $port] {*}[lmap property {slew_max_rise slew_min_rise slew_max_fall slew_min_fall} {
+      get_property $pin $property
+    }]]
+  }
+  set factors [derate_factors $::env(SRCH_READ_SDC)]
+  unset_timing_derate
+  sta::find_timing
+  dict for {key seconds} [output_arrivals] {
+    puts $channel [list arrival {*}$key $seconds]
+  }
+  puts $channel [list loads [port_load_arrivals]]
+  close $channel
+  set_timing_derate -early [dict get $factors early]
+  set_timing_derate -late [dict get $factors late]
+}
+
 # compared ports
 if {[info exists ::env(SRCH_PORTS)]} {
   source $::env(SRCH_SCRIPTS)/handoff_ports.tcl
@@ -59,6 +85,21 @@ if {[info exists ::env(SRCH_WRITE_LIB)]} {
   if {[llength $corners] != 1} {
     utl::error FLW 143 "a timing model needs exactly one corner loaded, not $corners"
   }
+  set channel [open $::env(SRCH_DRIVES)]
+  set drives [split [string trim [read $channel]] \n]
+  close $channel
+  foreach line [lsearch -all -inline -index 0 $drives slew] {
+    lassign $line - port rise_max rise_min fall_max fall_min
+    foreach {edge side value} [list -rise -max $rise_max -rise -min $rise_min -fall -max $fall_max -fall -min $fall_min] {
+      set_input_transition $edge $side $value [get_ports $port]
+    }
+  }
   write_timing_model -scene $corners -library_name [file rootname [file tail $::env(SRCH_WRITE_LIB)]] \
     -cell_name srch $::env(SRCH_WRITE_LIB)
+  set arrivals [dict create]
+  foreach line [lsearch -all -inline -index 0 $drives arrival] {
+    dict set arrivals [lrange $line 1 4] [lindex $line 5]
+  }
+  source $::env(SRCH_SCRIPTS)/handoff_derate.tcl
+  derate_model $::env(SRCH_WRITE_LIB) $::env(SRCH_READ_SDC) $arrivals $::env(SRCH_LOADS)
 }

@@ -5,8 +5,9 @@ set views $::env(SRCH_HANDOFF_DIR)
 # name only once every view is complete and checked.
 set partial $views.partial
 set scratch $::env(OBJECTS_DIR)/handoff
-file delete -force $views $partial $scratch
-file mkdir $partial $scratch
+set compared_dir $::env(OBJECTS_DIR)/handoff_models
+file delete -force $views $partial $scratch $compared_dir
+file mkdir $partial $scratch $compared_dir
 
 proc timed {label script} {
   set start [clock milliseconds]
@@ -280,8 +281,9 @@ foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
 # Each mode is written with every corner annotated, so that the reference
 # register of the port budgets is the one nearest the mean at all three.
 # The written file is then read in a fresh session, which must give the
-# same worst slack. That session then times the ports below on their own
-# (see handoff_ports.tcl), for the comparison with the models.
+# same worst slack. Flat timing of the ports below, each on its own (see
+# handoff_ports.tcl), is then taken one corner a session, as sign-off
+# times, for the comparison with the models.
 set compared {
   func {
     smp_1x_data[0] clk_core smp_do_valid clk_core
@@ -295,7 +297,7 @@ set compared {
     scan_out[0] clk_core scan_out[7] clk_core scan_out[8] hclk
   }
 }
-set figures [dict create]
+set flat [dict create]
 foreach mode {func shift} {
   timed srch_$mode.sdc {
     set written [timing_session [list SRCH_CORNERS {slow fast typ} SRCH_MODE $mode \
@@ -303,43 +305,41 @@ foreach mode {func shift} {
   }
   timed "srch_$mode.sdc read back" {
     set read_back [timing_session [list SRCH_CORNERS {slow fast typ} \
-      SRCH_READ_SDC $partial/srch_$mode.sdc SRCH_PORTS [dict get $compared $mode]]]
+      SRCH_READ_SDC $partial/srch_$mode.sdc]]
   }
   set slack [lsearch -all -inline $read_back {srch handoff slack:*}]
   if {[llength $written] != 3 || $written ne $slack} {
     utl::error FLW 151 "srch_$mode.sdc read back gives other slack: $slack, against $written"
   }
-  foreach line [lsearch -all -inline $read_back {srch handoff port:*}] {
-    lassign [lrange $line 3 end] at port figure value
-    dict set figures [list $mode $at $port $figure] flat $value
-  }
-}
-
-# timing models
-# write_timing_model keeps the ports' driving cells, which would put the
-# clk_core driver's delay into every arc, and in OpenSTA neither set_drive
-# nor set_input_transition overrides a driving cell. The models are
-# therefore read from each mode's constraints without their
-# set_driving_cell lines.
-foreach mode {func shift} {
-  set undriven [regsub -all -line {^set_driving_cell .*\n} [read_text $partial/srch_$mode.sdc] {} sdc]
-  if {!$undriven} {
-    utl::error FLW 152 "no set_driving_cell in srch_$mode.sdc"
-  }
-  write_text $scratch/srch_${mode}_undriven.sdc $sdc
   foreach corner {slow fast typ} {
-    timed srch_${mode}_$corner.lib {
-      timing_session [list SRCH_CORNERS $corner SRCH_READ_SDC $scratch/srch_${mode}_undriven.sdc \
-        SRCH_WRITE_LIB $partial/srch_${mode}_$corner.lib]
+    timed "srch_$mode.sdc at $corner" {
+      set lines [timing_session [list SRCH_CORNERS $corner SRCH_READ_SDC $partial/srch_$mode.sdc \
+        SRCH_PORTS [dict get $compared $mode] SRCH_WRITE_DRIVES $compared_dir/srch_${mode}_${corner}_drives.txt]]
+    }
+    foreach line [lsearch -all -inline $lines {srch handoff port:*}] {
+      lassign [lrange $line 3 end] at port figure value
+      dict set flat [list $mode $at $port [dict get $compared $mode $port] $figure] $value
     }
   }
 }
+foreach mode {func shift} {
+  foreach corner {slow fast typ} {
+    foreach {port clock} [dict get $compared $mode] {
+      set pair [expr {[[$block findBTerm $port] getIoType] eq "INPUT" ? {setup hold} : {latest earliest}}]
+      foreach figure $pair {
+        if {![dict exists $flat [list $mode $corner $port $clock $figure]]} {
+          utl::error FLW 168 "flat timing gives no $figure figure of $port in $mode at $corner"
+        }
+      }
+    }
+  }
+}
+write_text $compared_dir/flat.txt [join [lmap {key value} $flat { concat $key $value }] \n]\n
 
-# models against flat timing
+# a top for the models
 # Each model is read into OpenSTA under a top of its own, with the hand-off
 # constraints of its mode less their reference registers, which the model
-# does not contain, and the compared ports are timed as in the read-back
-# session.
+# does not contain.
 set buses [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -358,7 +358,7 @@ set declarations [lmap bus $names {
     format "  %s %s%s;" $direction [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}] $bus
   }
 }]
-write_text $scratch/srch_top.v "module srch_top ([join $names {, }]);
+write_text $compared_dir/srch_top.v "module srch_top ([join $names {, }]);
 [join $declarations \n]
   srch u_block ([join [lmap bus $names { format .%s(%s) $bus $bus }] {, }]);
 endmodule
@@ -369,51 +369,75 @@ foreach mode {func shift} {
   if {![regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $sdc {} sdc]} {
     utl::error FLW 157 "no reference register in srch_$mode.sdc"
   }
-  write_text $scratch/srch_${mode}_model.sdc $sdc
+  write_text $compared_dir/srch_${mode}_model.sdc $sdc
 }
 
-proc model_session {settings} {
-  session [list $::env(OPENSTA_EXE) -no_init -no_splash -exit] handoff_model.tcl $settings
+proc model_settings {mode corner} {
+  list SRCH_MODEL=$::partial/srch_${mode}_$corner.lib SRCH_SCRIPTS=$::env(SRCH_SCRIPTS) \
+    SRCH_CELLS=[lindex $::env([string toupper $corner]_LIB_FILES) 0] SRCH_TOP=$::compared_dir/srch_top.v \
+    SRCH_READ_SDC=$::compared_dir/srch_${mode}_model.sdc SRCH_FLAT=$::compared_dir/flat.txt \
+    SRCH_MODE=$mode SRCH_CORNER=$corner
 }
 
+# timing models
+# write_timing_model keeps the ports' driving cells, which would put the
+# clk_core driver's delay into every arc, and in OpenSTA neither set_drive
+# nor set_input_transition overrides a driving cell. The models are
+# therefore read from each mode's constraints without their
+# set_driving_cell lines, and the ports take the slews of the drivers
+# from the flat session of their corner.
+foreach mode {func shift} {
+  set undriven [regsub -all -line {^set_driving_cell .*\n} [read_text $partial/srch_$mode.sdc] {} sdc]
+  if {!$undriven} {
+    utl::error FLW 152 "no set_driving_cell in srch_$mode.sdc"
+  }
+  write_text $compared_dir/srch_${mode}_undriven.sdc $sdc
+  foreach corner {slow fast typ} {
+    timed srch_${mode}_$corner.lib {
+      timing_session [list SRCH_CORNERS $corner SRCH_READ_SDC $compared_dir/srch_${mode}_undriven.sdc \
+        SRCH_DRIVES $compared_dir/srch_${mode}_${corner}_drives.txt SRCH_WRITE_LIB $partial/srch_${mode}_$corner.lib \
+        SRCH_LOADS $compared_dir/srch_${mode}_${corner}_loads.txt]
+      puts [exec env {*}[model_settings $mode $corner] SRCH_DRIVES=$compared_dir/srch_${mode}_${corner}_drives.txt \
+        SRCH_LOADS=$compared_dir/srch_${mode}_${corner}_loads.txt $::env(OPENSTA_EXE) -no_init -no_splash -exit \
+        $::env(SRCH_SCRIPTS)/handoff_clock.tcl 2>@ stderr]
+    }
+  }
+}
+
+# models against flat timing
+# The compared ports are timed as in the flat sessions. A session that
+# finds a model better than flat timing exits with 1, which fails the
+# views only once every model is compared.
+set report_lines {}
+set failures {}
 foreach mode {func shift} {
   foreach corner {slow fast typ} {
     timed "srch_${mode}_$corner.lib against flat timing" {
-      set lines [model_session [list SRCH_MODEL $partial/srch_${mode}_$corner.lib \
-        SRCH_CELLS [lindex $::env([string toupper $corner]_LIB_FILES) 0] \
-        SRCH_TOP $scratch/srch_top.v SRCH_READ_SDC $scratch/srch_${mode}_model.sdc \
-        SRCH_CORNER $corner SRCH_PORTS [dict get $compared $mode]]]
-    }
-    foreach line $lines {
-      lassign [lrange $line 3 end] at port figure value
-      dict set figures [list $mode $at $port $figure] model $value
+      set status [catch {exec env {*}[model_settings $mode $corner] $::env(OPENSTA_EXE) -no_init -no_splash -exit \
+        $::env(SRCH_SCRIPTS)/handoff_model.tcl 2>@ stderr} output options]
+      puts $output
+      if {$status && ([lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS"
+          || [lindex [dict get $options -errorcode] 2] != 1)} {
+        utl::error FLW 158 "srch_${mode}_$corner.lib was not compared: $output"
+      }
+      lappend report_lines {*}[regexp -all -inline -line {^srch handoff model: .*$} $output]
+      lappend failures {*}[regexp -all -inline -line {^FAIL: .*$} $output]
     }
   }
 }
 
-# Every figure must come from both sides.
 set report [open $::env(REPORTS_DIR)/handoff_models.rpt w]
-puts $report [format "%-5s %-4s %-15s %-8s %7s %7s %7s" mode corner port figure flat model diff]
-foreach mode {func shift} {
-  foreach corner {slow fast typ} {
-    foreach {port clock} [dict get $compared $mode] {
-      set pair [expr {[[$block findBTerm $port] getIoType] eq "INPUT" ? {setup hold} : {latest earliest}}]
-      foreach figure $pair {
-        set key [list $mode $corner $port $figure]
-        if {![dict exists $figures $key flat] || ![dict exists $figures $key model]} {
-          utl::error FLW 158 "the $figure figure of $port in $mode at $corner is missing"
-        }
-        dict with figures $key {
-          set line [format "%-5s %-4s %-15s %-8s %7.3f %7.3f %7.3f" $mode $corner $port $figure \
-            $flat $model [expr {$model - $flat}]]
-        }
-        puts $report $line
-        puts "srch handoff model: $line"
-      }
-    }
-  }
+puts $report [format "%-5s %-4s %-15s %-8s %8s %8s %8s" mode corner port figure flat model slower]
+foreach line $report_lines {
+  puts $report [format "%-5s %-4s %-15s %-8s %8s %8s %8s" {*}[lrange $line 3 end]]
+}
+foreach line $failures {
+  puts $report $line
 }
 close $report
+if {[llength $failures]} {
+  utl::error FLW 159 "[llength $failures] figures of the models are better than flat timing, see handoff_models.rpt"
+}
 
 # complete set
 set expected {srch.gds srch.lef srch.v srch_slow.spef srch_fast.spef srch_typ.spef
