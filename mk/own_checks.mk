@@ -71,8 +71,8 @@ handoff_views := $(BUILD_DIR)/handoff
 signoff_run := $(BUILD_DIR)/signoff/srch
 PYTHON_EXE ?= python3
 
-.PHONY: check-lef check-lef-case check-handoff check-handoff-case
-own-checks: check-lef check-lef-case check-handoff check-handoff-case
+.PHONY: check-lef check-lef-case check-handoff check-handoff-case check-models-case
+own-checks: check-lef check-lef-case check-handoff check-handoff-case check-models-case
 
 check-lef: handoff
 	$(PYTHON_EXE) scripts/check_lef.py $(handoff_views)/srch.lef $(platform_dir)/lef/sg13g2_tech.lef \
@@ -108,3 +108,22 @@ check-handoff-case: handoff
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL: line [0-9]*: .* pF against .* pF in sign-off' \
 	  $(own_checks)/check-handoff-case.log; then \
 	  echo "check_spef passed the typical parasitics as the slow ones"; exit 1; fi
+
+# The comparison with flat timing must reject the slow func model written
+# without the derates. make handoff runs the comparison of every model.
+compared_models := $(BUILD_DIR)/srch/objects/ihp-sg13g2/srch/eco/handoff_models
+bad_model := $(own_checks)/srch_func_slow.lib
+
+check-models-case: handoff
+	mkdir -p $(own_checks)
+	$(srch_flow) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath tests/cases/model_without_derate.tcl) \
+	  RUN_LOG_NAME_STEM=model_without_derate SRCH_VIEWS=$(handoff_views) SRCH_MODE=func SRCH_CORNER=slow \
+	  SRCH_MODEL=$(bad_model) run
+	SRCH_MODEL=$(bad_model) SRCH_CELLS=$(platform_dir)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  SRCH_TOP=$(compared_models)/srch_top.v SRCH_READ_SDC=$(compared_models)/srch_func_model.sdc \
+	  SRCH_FLAT=$(compared_models)/flat.txt SRCH_MODE=func SRCH_CORNER=slow SRCH_SCRIPTS=$(abspath flow/scripts) \
+	  sta -no_init -no_splash -exit flow/scripts/handoff_model.tcl > $(own_checks)/check-models-case.log; \
+	status=$$?; cat $(own_checks)/check-models-case.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL: srch_func_slow.lib: the setup figure of pk_ready is .* better than flat' \
+	  $(own_checks)/check-models-case.log; then \
+	  echo "the model comparison passed the slow func model without derates"; exit 1; fi
