@@ -359,19 +359,21 @@ is complete and has passed the script's own checks.
    * - ``srch_func_slow.lib``, ``srch_func_fast.lib``, ``srch_func_typ.lib``
      - one each
      - func
-     - OpenSTA ``write_timing_model``, in OpenROAD
-     - the ports' driving cells, derates, register-to-register paths inside
-       the block, power, and constraints at ``scan_in``
+     - OpenSTA ``write_timing_model``, in OpenROAD, setup, hold and
+       clock-to-output values rewritten by ``handoff_derate.tcl``
+     - the ports' driving cells, the derates of the clock-to-output arcs,
+       which the chip applies, register-to-register paths inside the
+       block, power, and constraints at ``scan_in``
    * - ``srch_shift_slow.lib``, ``srch_shift_fast.lib``,
        ``srch_shift_typ.lib``
      - one each
      - shift
-     - OpenSTA ``write_timing_model``, in OpenROAD
+     - as the func models
      - as the func models, and constraints at the functional inputs
 
 The figures in this section come from ``make handoff`` on the ECO database
 of the closing run B10, and from that run's sign-off (``make signoff``) on
-the same database.
+the same database, except where a subsection names another build.
 
 Abstract
 --------
@@ -478,105 +480,278 @@ Each model is written in an OpenROAD session with only its own corner
 loaded, because a model written with several corners takes the slow
 clock-to-output time at the fast corner too. The session reads the mode's
 hand-off SDC without its ``set_driving_cell`` lines, so the clock
-insertion and clock-to-output times start at the block's pins. The func
-models hold setup and hold at every functional input against its clock,
-the bounds of ``rst_core_n`` and ``hresetn`` into ``clk_core`` as setup,
-and clock-to-output arcs at every output. These include ``scan_out``,
-whose last flops run in func as well, and need no check there. The shift
-models hold setup and hold at ``scan_in[0]`` to ``scan_in[7]`` against
-``clk_core`` and at ``scan_in[8]`` against ``hclk``, the same bounds of
-the two resets, and clock-to-output arcs at ``scan_out`` on the same
-clocks. They keep the arcs to the functional outputs too, which the chip's
-shift constraints must cut as ``srch_shift.sdc`` does. The models carry no
-derates, and the chip's constraints must supply them.
+insertion and clock-to-output times start at the block's pins, and gives
+each input the slews that the SDC's driving cell gives it in flat timing
+at that corner. The func models hold setup and hold at every functional
+input against its clock, the bounds of ``rst_core_n`` and ``hresetn``
+into ``clk_core`` as setup, and clock-to-output arcs at every output.
+These include ``scan_out``, whose last flops run in func as well, and need
+no check there. The shift models hold setup and hold at ``scan_in[0]`` to
+``scan_in[7]`` against ``clk_core`` and at ``scan_in[8]`` against
+``hclk``, the same bounds of the two resets, and clock-to-output arcs at
+``scan_out`` on the same clocks. They keep the arcs to the functional
+outputs too, which the chip's shift constraints must cut as
+``srch_shift.sdc`` does.
+
+The models carry the block's derates in their setup and hold values and
+expect the chip to apply its own 5% derates, early and late, to their
+clock-to-output arcs, as sign-off requires at every level.
+``write_timing_model`` sets the SDC's derates aside while it writes, so
+that a chip's derates on the model do not count twice. A chip's
+``set_timing_derate -cell_delay`` reaches the model's delay arcs, but not
+its setup and hold values, which are timing checks, so the block's share
+has to be in those values. ``handoff_derate.tcl`` writes it in three
+steps:
+
+* Setup and hold. A value v that the model holds for an input is
+  d - c + m (setup) or c - d + m (hold), with d the data's arrival at the
+  register, c the clock's latency there and m the register's setup or hold
+  time. Flat timing derates the data late and the clock early for setup,
+  which gives 1.05 d - 0.95 c + m = 1.05 v + 0.10 c - 0.05 m, and the
+  reverse for hold, 0.95 v + 0.10 c + 0.05 m. The model does not name the
+  register that sets v, so each value takes the largest 0.10 c - 0.05 m
+  (or 0.10 c + 0.05 m) over all registers of its clock, each with its own
+  latest latency and its own check values. That bound is never below the
+  term of the register that sets v, so the value is never below flat
+  timing's. The SRAMs enter with setup times of about -0.9 ns and hold
+  times of about +1.0 ns against their clock pins.
+* Clock-to-output. Each table is moved so that at the SDC's 20 fF, plus
+  the pin capacitance that the model gives the output, it holds the
+  block's own latest arrival in flat timing, without derates. The chip's
+  derates then give flat timing's latest arrival, and its earliest one to
+  within the difference between flat timing's early and late slews along
+  the path. ``write_timing_model``'s own tables lay up to 0.05 ns below
+  flat timing at 20 fF.
+* Pins. A chip times the SDC's driving cells into the model's pins as
+  lumped capacitances, where flat timing times them into the block's
+  wires and counts part of the wire's delay with the driver.
+  ``handoff_clock.tcl`` reads each model under a one-cell top, takes the
+  clock's delay into the model's pin out of the clock-to-output values,
+  and moves each setup and hold value by the difference at its input and
+  its clock, derated as above. Flat timing saw the inputs up to 0.052 ns
+  earlier at their loads than the model and the chip together (slow,
+  func), and ``clk_core`` 0.042 ns later at its root (0.280 ns against
+  0.238 ns at slow).
 
 Every ``make handoff`` compares the models with flat timing. Each model is
 read into OpenSTA under a one-cell top with its mode's hand-off SDC, less
 the reference register of the port budgets, which the model does not
-contain. The flat side is the read-back session of the same SDC, which
-reads the final database with the Liberty and the hand-off SPEF of every
-corner. In both, each compared port loses its budget and is timed from its
-clock's edge at the block's clock pin. An input gives its setup and hold
-slack at 0 ns, and an output its latest and earliest arrival into 20 fF.
-The full table of 23 ports, three corners and both modes goes to
-``build/srch/reports/ihp-sg13g2/srch/eco/handoff_models.rpt``. Part of it
-follows, in ns:
+contain. The flat side reads the final database with the Liberty and the
+hand-off SPEF of one corner and the same SDC, as sign-off does. In both,
+each compared port loses its budget and is timed from its clock's edge at
+the block's clock pin. An input gives its setup and hold slack at 0 ns,
+and an output its latest and earliest arrival into 20 fF. A model fails
+when any of these figures is better than flat timing's by more than
+0.1 ps: a larger slack, an earlier latest or a later earliest arrival.
+0.1 ps is allowed because one clock-to-output table serves both the
+earliest and the latest arrival, while flat timing carries a path's own
+early and late slews, which part the two by up to 0.08 ps here. A failed
+comparison fails ``make handoff`` once every model is compared, and the
+views stay in ``build/handoff.partial``. The full table of 23 ports, three
+corners and both modes goes to
+``build/srch/reports/ihp-sg13g2/srch/eco/handoff_models.rpt``, with the
+figures in ns and how much slower each model is.
+
+``make check-models-case`` writes the slow func model as
+``write_timing_model`` leaves it, with
+``tests/cases/model_without_derate.tcl``, and expects the comparison to
+fail on it at the setup slack of ``pk_ready``. On the build below it
+failed on 27 of the model's 34 figures, at ``pk_ready`` by 0.224 ns.
+
+The figures below come from the hand-off stage, run with the recipe of
+``make handoff``, on the release 1.0 database rebuilt at commit 5c8ef20
+(the flow stages of tag ``v1.0``), with the scripts of this section. "Before" is the models as release 1.0 wrote them
+(``make check-models-case``'s model, for every mode and corner), timed
+against the same flat figures. Each cell gives the worst figure of its kind
+in ns, as how much slower the model is than flat timing; a negative value
+is optimistic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
+   * - Corner
      - Mode
-     - Slow, setup slack or latest arrival (flat / model)
-     - Fast, hold slack or earliest arrival (flat / model)
-   * - ``smp_1x_data[0]``
+     - Figure
+     - Before, worst
+     - After, worst
+     - After, most pessimistic
+   * - slow
      - func
-     - 9.105 / 9.221
-     - -0.719 / -0.670
-   * - ``dec_in_data[0]``
+     - input setup slack
+     - -0.224 (``pk_ready``)
+     - 0.0116 (``smp_1x_data[0]``)
+     - 0.032 (``dec_in_valid``)
+   * - slow
      - func
-     - 9.008 / 9.124
-     - -0.641 / -0.598
-   * - ``dec_out_data[0]``
+     - input hold slack
+     - -0.171 (``smp_1x_data[0]``)
+     - 0.0162 (``hsel``)
+     - 0.073 (``st_1x_load``)
+   * - slow
      - func
-     - 4.091 / 4.063
-     - 1.471 / 1.487
-   * - ``pk_ready``
+     - output latest arrival
+     - -0.050 (``hreadyout``)
+     - 0.0000 (``dec_out_data[0]``)
+     - 0.000 (``pk_valid``)
+   * - slow
      - func
-     - 6.749 / 6.973
-     - -0.664 / -0.619
-   * - ``pk_data[0]``
-     - func
-     - 3.063 / 3.109
-     - 1.183 / 1.222
-   * - ``st_1x_load``
-     - func
-     - 9.150 / 9.252
-     - -0.741 / -0.702
-   * - ``hsel``
-     - func
-     - 17.857 / 17.926
-     - 0.067 / 0.094
-   * - ``hrdata[0]``
-     - func
-     - 1.040 / 1.088
-     - 0.388 / 0.410
-   * - ``irq``
-     - func
-     - 1.090 / 1.137
-     - 0.404 / 0.426
-   * - ``scan_in[0]``
+     - output earliest arrival
+     - 0.042 (``pk_valid``)
+     - -0.0001 (``pk_data[0]``)
+     - 0.000 (``hreadyout``)
+   * - slow
      - shift
-     - 40.394 / 40.499
-     - -0.652 / -0.615
-   * - ``scan_in[8]``
+     - input setup slack
+     - -0.133 (``scan_in[7]``)
+     - 0.0202 (``scan_in[7]``)
+     - 0.042 (``scan_in[8]``)
+   * - slow
      - shift
-     - 38.372 / 38.443
-     - 0.146 / 0.174
-   * - ``scan_out[0]``
+     - input hold slack
+     - -0.180 (``scan_in[7]``)
+     - 0.0109 (``scan_in[8]``)
+     - 0.086 (``scan_in[0]``)
+   * - slow
      - shift
-     - 3.576 / 3.623
-     - 1.281 / 1.319
-   * - ``scan_out[8]``
+     - output latest arrival
+     - -0.050 (``scan_out[8]``)
+     - 0.0000 (``scan_out[0]``)
+     - 0.000 (``scan_out[8]``)
+   * - slow
      - shift
-     - 2.510 / 2.474
-     - 0.794 / 0.788
+     - output earliest arrival
+     - 0.041 (``scan_out[7]``)
+     - 0.0000 (``scan_out[8]``)
+     - 0.000 (``scan_out[7]``)
+   * - fast
+     - func
+     - input setup slack
+     - -0.114 (``pk_ready``)
+     - 0.0057 (``haddr[0]``)
+     - 0.025 (``dec_in_valid``)
+   * - fast
+     - func
+     - input hold slack
+     - -0.048 (``smp_do_valid``)
+     - 0.0078 (``hsel``)
+     - 0.028 (``st_1x_load``)
+   * - fast
+     - func
+     - output latest arrival
+     - -0.012 (``hreadyout``)
+     - 0.0000 (``dec_out_data[0]``)
+     - 0.000 (``pk_valid``)
+   * - fast
+     - func
+     - output earliest arrival
+     - -0.010 (``pk_valid``)
+     - 0.0000 (``dec_out_valid``)
+     - 0.000 (``pk_valid``)
+   * - fast
+     - shift
+     - input setup slack
+     - -0.086 (``scan_in[7]``)
+     - 0.0117 (``scan_in[7]``)
+     - 0.027 (``scan_in[0]``)
+   * - fast
+     - shift
+     - input hold slack
+     - -0.052 (``scan_in[7]``)
+     - 0.0055 (``scan_in[8]``)
+     - 0.035 (``scan_in[0]``)
+   * - fast
+     - shift
+     - output latest arrival
+     - -0.013 (``scan_out[8]``)
+     - 0.0000 (``scan_out[0]``)
+     - 0.000 (``scan_out[8]``)
+   * - fast
+     - shift
+     - output earliest arrival
+     - -0.009 (``scan_out[7]``)
+     - 0.0000 (``scan_out[0]``)
+     - 0.000 (``scan_out[8]``)
+   * - typ
+     - func
+     - input setup slack
+     - -0.159 (``pk_ready``)
+     - 0.0087 (``smp_1x_data[0]``)
+     - 0.027 (``dec_in_valid``)
+   * - typ
+     - func
+     - input hold slack
+     - -0.084 (``smp_1x_data[0]``)
+     - 0.0116 (``haddr[0]``)
+     - 0.051 (``st_1x_load``)
+   * - typ
+     - func
+     - output latest arrival
+     - -0.026 (``hreadyout``)
+     - 0.0000 (``dec_out_data[0]``)
+     - 0.000 (``pk_valid``)
+   * - typ
+     - func
+     - output earliest arrival
+     - 0.002 (``pk_valid``)
+     - 0.0000 (``dec_out_data[0]``)
+     - 0.000 (``pk_valid``)
+   * - typ
+     - shift
+     - input setup slack
+     - -0.110 (``scan_in[7]``)
+     - 0.0124 (``scan_in[7]``)
+     - 0.030 (``scan_in[0]``)
+   * - typ
+     - shift
+     - input hold slack
+     - -0.089 (``scan_in[7]``)
+     - 0.0064 (``scan_in[8]``)
+     - 0.058 (``scan_in[0]``)
+   * - typ
+     - shift
+     - output latest arrival
+     - -0.027 (``scan_out[8]``)
+     - 0.0000 (``scan_out[0]``)
+     - 0.000 (``scan_out[8]``)
+   * - typ
+     - shift
+     - output earliest arrival
+     - 0.003 (``scan_out[7]``)
+     - 0.0000 (``scan_out[0]``)
+     - 0.000 (``scan_out[8]``)
 
-Model minus flat, the clock-to-output times lie between -0.035 and
-+0.058 ns at every corner. At the inputs the models are optimistic
-everywhere: by up to 0.224 ns of setup slack (``pk_ready``) and 0.180 ns of
-hold slack (``scan_in[7]``) at the slow corner, 0.159 and 0.089 ns at the
-typical corner, and 0.114 and 0.052 ns at the fast corner. The models hold
-times without derates. The chip's derates on the model's arcs restore the
-clock-to-output times, but they do not reach the setup and hold
-constraints at the inputs, where flat timing derates the block's clock
-insertion of about 2 ns at the slow corner, and the path to the first
-register, by 5%. On the database of run B9, in sessions without derates,
-the slow func model moved its clock-to-output times by up to 0.19 ns and
-its input figures by no more than 0.02 ns, and with the derates left out on
-both sides, model and flat timing agreed to within 0.05 ns at every
-compared func port at the slow corner. This experiment was not repeated on
-run B10. Until the models carry that share, the chip's timing of the
-block's inputs must allow at least these differences (0.23 ns at the slow
-corner and 0.12 ns at the fast one for the compared ports), or use the flat
-netlist and SPEF.
+The remaining pessimism lies at the inputs, where the models give up to
+0.086 ns less setup or hold slack than flat timing (hold of ``scan_in[0]``
+at slow, shift), 0.073 ns in func. It comes from the bound: 0.10 times the
+latency by which the register that sets a value is clocked before the
+clock's latest register, and the SRAMs' check values, which the bound
+takes for every register of the clock. The outputs hold flat timing's
+arrivals to within the 0.1 ps allowed.
+
+Hold at several corners
+-----------------------
+
+A session with all three corners loaded, such as the hand-off's own
+checks of ``srch_func.sdc`` or an integrator's multi-corner timing, shows
+less fast-corner hold slack than sign-off. On the release 1.0 database
+rebuilt at commit 5c8ef20, sign-off's way, one corner a session with
+``srch_func.sdc`` sourced, gave 0.0311 ns at the fast corner, as sign-off
+of runs B10 and R1 did (0.031059 ns), and the three-corner session gave
+0.0283 ns. ``srch_func.sdc`` read with the fast corner alone gave
+0.0283 ns as well, and the mean clock arrival of the registers was the same
+in the one-corner and the three-corner session (2126.87, 945.21 and
+1365.76 ps at slow, fast and typ), so no latency mixes across corners. The
+difference comes from the reference register of the port budgets, which
+``at_mean_arrival`` picks nearest the mean of the corners loaded. The worst
+path runs from ``st_1x_time[4]``, whose budget is ``-min 0.0``, to
+``u_array/u_systime_1x/load_time[4]``. Alone at fast, the register is
+``u_array/gen_group[0].gen_lane[4].u_lane/sum_q[2]``, 0.06 ps off the fast
+mean. With three corners, and so in the written ``srch_func.sdc``, it is
+``u_array/u_sorter/out_peak[12]``, 1.7 ps after the mean at slow, 3.1 ps
+after it at typ and 2.9 ps before it at fast. Its early clock arrives
+2.80 ps sooner at fast (0.89520 against 0.89800 ns), and so does the
+input's earliest arrival, which takes 2.80 ps off the hold slack. The
+hand-off SDC thus keeps the budgets of every port a few picoseconds from
+sign-off's at each corner, in either direction; an integrator who
+needs sign-off's figures exactly times one corner a session with the
+project's SDC.
