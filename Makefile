@@ -114,8 +114,8 @@ $(stamps)/srch-eco.$(eco_hash): $(stamps)/srch-final.$(final_hash)
 # is complete and checked. make handoff writes those of release 1.1
 # (mk/eco1.mk).
 
-handoff_scripts := $(addprefix flow/scripts/,handoff_views.tcl handoff_timing.tcl handoff_ports.tcl handoff_model.tcl) \
-  $(addprefix flow/constraints/,srch_func.sdc srch_shift.sdc srch_common.sdc)
+handoff_scripts := $(addprefix flow/scripts/,handoff_views.tcl handoff_timing.tcl handoff_ports.tcl handoff_model.tcl \
+  handoff_derate.tcl handoff_clock.tcl) $(addprefix flow/constraints/,srch_func.sdc srch_shift.sdc srch_common.sdc)
 handoff_hash := $(call digest,$(handoff_scripts),$(eco_hash))
 
 .PHONY: handoff-1.0
