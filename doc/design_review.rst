@@ -163,3 +163,78 @@ of the top-level testbench (``+test=NAME``).
        buffers' write word, sign bits of the energy unit, the dispatcher's
        invalid-task flag) are removed as well.
      - sign-off ``rtl`` and ``slack``
+
+Release 1.1
+===========
+
+The plan's section on the first functional ECO was reviewed in the same way
+before the change was specified, against the released design. The findings
+and their fixes are below. The ECO's sign-off configuration is
+``srch_eco1``, and its run records name the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The AHB slave decodes register words 0 to 13 only, on ``hclk``, so a
+       read of ``PREEMPTS`` (0x0038, word 14) is answered with ERROR and
+       never reaches the core. The released testbench also uses 0x0038 as
+       its unmapped address and checks version 1.
+     - serious
+     - Word 14 is mapped read-only in ``u_ahb``, so the ECO changes both
+       clock domains. The patched testbench checks version 2, a read and a
+       refused write of 0x0038, and moves its unmapped case to 0x003C.
+     - ``ahb`` on the patched RTL and, through ``gatesim``, on both patched
+       netlists
+   * - E2
+     - Listing every added and resized cell under the ``[frozen]``
+       exceptions names cells that the check never reports as changes, and
+       a name that matches no change fails.
+     - serious
+     - ``except`` lists only the start cells that the check reports as
+       removed or moved, with one reason. Added cells are counted by the
+       goal on ``cells_added``.
+     - ``frozen`` and ``goals`` of ``srch_eco1``
+   * - E3
+     - Goals set from the patch's own size fail: copying the read
+       multiplexer's cone rebuilds all 32 read-data bits, and the router
+       also moves neighbouring nets and clock wires, which can change the
+       SRAMs' early clock and the port-register skew.
+     - serious
+     - The goals on ``cells_added``, ``cells_removed`` and
+       ``nets_rerouted`` are set from a trial run of the ECO script on the
+       release 1.0 database, and the SRAM clock and port skew are measured
+       again on the ECO database.
+     - the trial run's record, ``goals`` and ``clocks`` of ``srch_eco1``,
+       ``make check-clocks own_release=1.1``
+   * - E4
+     - Most of the dispatcher's flops are the EV-DO task bank behind a clock
+       gate that opens only at admission. A counter flag hung on that
+       branch is clocked only then, so rounds go uncounted. A leaf that
+       already drives eight sinks breaks the fanout limit.
+     - serious
+     - The new flops hang on ungated ``clk_core`` leaves with room under
+       the limit, found by tracing the tree from the clock port through
+       buffers only, and never on a leaf that feeds an SRAM.
+     - ``equiv``, ``clocks`` and ``electrical`` of ``srch_eco1``, and the
+       ``PREEMPTS`` reads of ``gatesim`` on the ECO'd netlist
+   * - E5
+     - Counting "a round taking the array while a 1x task is in flight"
+       is loose at the boundary where the 1x task's last pass is accepted.
+       Without a design file of its own, ``srch_eco1`` would run release
+       1.0's sources and bench, and its ``record`` has no row before its
+       first full run.
+     - minor
+     - The count is taken at the round's first pass load if a 1x task is in
+       flight in that cycle, which needs a flag in the dispatcher. The ECO
+       has its own design file, which names the patched copy, and its first
+       full run is recorded.
+     - ``preempt`` (rounds ready one cycle before, in and one cycle after
+       the cycle of the last pass), ``design``, ``rtl`` and ``record`` of
+       ``srch_eco1``

@@ -569,8 +569,8 @@ new entry. A result slot is never read by a report while the sorter writes
 it, since a slot is reported only after its four writes. Software can read a
 result entry at any time, and gets the last value written.
 
-``PREEMPTS`` (from release 1.1) is incremented at the ``clk_core`` edge
-after the cycle in which the dispatcher loads the first pass of an EV-DO
+``PREEMPTS`` (from release 1.1) is incremented at the second ``clk_core``
+edge after the cycle in which the dispatcher loads the first pass of an EV-DO
 round into its pass descriptor, if a 1x task is in flight in that cycle
 (admitted, and its last pass not yet accepted by the array). The outcome
 where this event meets another one is fixed:

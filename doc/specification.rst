@@ -352,8 +352,11 @@ software can budget its 1x search time. The count is read in ``PREEMPTS``
 
 The dispatcher hands passes to the array one ahead, through its pass
 descriptor. The count is taken in the cycle in which the dispatcher loads
-the first pass of an EV-DO round into that descriptor, and it is incremented
-at the next ``clk_core`` edge when a 1x task is in flight in that cycle. A
+the first pass of an EV-DO round into that descriptor, when a 1x task is in
+flight in that cycle. The dispatcher registers the event at the next
+``clk_core`` edge, and the count is incremented at the edge after that,
+since the first-pass decode leaves no time for the counter's carry chain in
+the same cycle. A
 1x task is in flight from the edge that admits it up to the edge at which
 the array accepts its last pass. A flag in the dispatcher marks that the
 current round has loaded its first pass, and it is cleared when the round
@@ -376,7 +379,9 @@ Where the event meets another request:
   flight.
 - A register read of ``PREEMPTS`` returns the count as it stands in the cycle
   in which the core takes the read data. An increment at the edge that ends
-  that cycle shows at the next read.
+  that cycle shows at the next read, so a round whose first pass loads in
+  the cycle before the read, or in the cycle of the read, shows at the next
+  read too.
 - A core reset clears the count, together with the tasks and the batch. A
   fabric reset alone leaves it counting, since the tasks run on.
 

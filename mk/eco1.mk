@@ -21,6 +21,11 @@ $(stamps)/eco1-src.$(eco1_src_hash):
 	done
 	$(call stamp,eco1-src,$(eco1_src_hash))
 
+# The netlists depend on the RTL alone, so their stamps are named after the
+# released RTL and the parts of the patches that change it, and a change to
+# the bench or the model leaves them standing.
+eco1_rtl_patch := $(firstword $(shell awk '/^diff /{ keep = ($$3 ~ /^a\/rtl\//) } keep' $(eco1_patches) /dev/null | sha1sum))
+
 eco1_rtl_sg13g2 = $(sort $(wildcard $(eco1_src)/rtl/*.sv $(eco1_src)/rtl/ihp/*.sv))
 eco1_rtl_sky130 = $(sort $(wildcard $(eco1_src)/rtl/*.sv $(eco1_src)/rtl/sky130/*.sv))
 
@@ -29,11 +34,11 @@ eco1_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/srch/config.mk) WORK_HOME=$(eco1_dir)/srch NUM_CORES=$(NUM_CORES) \
   RTL_SG13G2="$(eco1_rtl_sg13g2)"
 eco1_synth_results := $(eco1_dir)/srch/results/ihp-sg13g2/srch/base
-eco1_synth_hash := $(call digest,flow/srch/config.mk $(flow_constraints),$(eco1_src_hash) $(platform_hash) $(NUM_CORES) $(SRCH_LANES))
+eco1_synth_hash := $(call digest,$(RTL_SG13G2) flow/srch/config.mk $(flow_constraints),$(eco1_rtl_patch) $(platform_hash) $(NUM_CORES) $(SRCH_LANES))
 
 .PHONY: eco1-synth
 eco1-synth: $(stamps)/eco1-synth.$(eco1_synth_hash)
-$(stamps)/eco1-synth.$(eco1_synth_hash): $(stamps)/eco1-src.$(eco1_src_hash) $(stamps)/platform.$(platform_hash)
+$(stamps)/eco1-synth.$(eco1_synth_hash): $(stamps)/platform.$(platform_hash) | $(stamps)/eco1-src.$(eco1_src_hash)
 	rm -rf $(eco1_dir)/srch
 	$(eco1_flow) do-yosys-canonicalize do-yosys do-1_synth
 	$(call stamp,eco1-synth,$(eco1_synth_hash))
@@ -43,11 +48,11 @@ eco1_sky130_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/srch_sky130/config.mk) WORK_HOME=$(eco1_dir)/srch_sky130 NUM_CORES=$(NUM_CORES) \
   RTL_SKY130="$(eco1_rtl_sky130)"
 eco1_sky130_results := $(eco1_dir)/srch_sky130/results/sky130hd/srch/base
-eco1_sky130_hash := $(call digest,flow/srch_sky130/config.mk $(sky130_constraints),$(eco1_src_hash) $(NUM_CORES) $(SRCH_LANES))
+eco1_sky130_hash := $(call digest,$(RTL_SKY130) flow/srch_sky130/config.mk $(sky130_constraints),$(eco1_rtl_patch) $(NUM_CORES) $(SRCH_LANES))
 
 .PHONY: eco1-synth-sky130
 eco1-synth-sky130: $(stamps)/eco1-synth-sky130.$(eco1_sky130_hash)
-$(stamps)/eco1-synth-sky130.$(eco1_sky130_hash): $(stamps)/eco1-src.$(eco1_src_hash)
+$(stamps)/eco1-synth-sky130.$(eco1_sky130_hash): | $(stamps)/eco1-src.$(eco1_src_hash)
 	rm -rf $(eco1_dir)/srch_sky130
 	$(eco1_sky130_flow) do-yosys-canonicalize do-yosys do-1_synth
 	$(call stamp,eco1-synth-sky130,$(eco1_sky130_hash))
@@ -59,7 +64,11 @@ $(stamps)/eco1-synth-sky130.$(eco1_sky130_hash): $(stamps)/eco1-src.$(eco1_src_h
 # extracted wires, and the flow's report and stream steps finish it as for
 # the base run.
 eco1_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/eco1
-eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl eco.tcl eco_extract.tcl),$(eco_hash) $(eco1_synth_hash))
+# Placement estimates read setup about 0.1 ns worse than the extracted wires
+# on the release 1.0 database (0.412 against 0.521 ns), and the new cells'
+# nets are routed after the repair, so the patch step repairs to 0.3 ns.
+eco1_setup_margin := 0.3
+eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl eco.tcl eco_extract.tcl),$(eco_hash) $(eco1_synth_hash) $(eco1_setup_margin))
 
 .PHONY: eco1
 eco1: $(stamps)/eco1.$(eco1_hash)
@@ -67,7 +76,7 @@ $(stamps)/eco1.$(eco1_hash): $(stamps)/srch-eco.$(eco_hash) $(stamps)/eco1-synth
 	rm -rf $(eco1_results) $(BUILD_DIR)/srch/logs/ihp-sg13g2/srch/eco1 $(BUILD_DIR)/srch/reports/ihp-sg13g2/srch/eco1 \
 	  $(BUILD_DIR)/srch/objects/ihp-sg13g2/srch/eco1
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco_results)/6_final.odb \
-	  SRCH_PATCHED_DB=$(eco1_synth_results)/1_synth.odb \
+	  SRCH_PATCHED_DB=$(eco1_synth_results)/1_synth.odb SRCH_ECO1_SETUP_MARGIN=$(eco1_setup_margin) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_patch.tcl) RUN_LOG_NAME_STEM=6_0_eco1 run
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1.odb \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/srch.sv b/rtl/srch.sv
---- a/rtl/srch.sv	2026-12-21 11:13:54.224638105 +0000
-+++ b/rtl/srch.sv	2026-12-21 11:14:06.721217115 +0000
+--- a/rtl/srch.sv	2026-12-21 13:41:19.438981358 +0000
++++ b/rtl/srch.sv	2026-12-21 13:41:19.464191805 +0000
 @@ -117,6 +117,7 @@
    logic        push_dropped;
    logic        task_invalid;
@@ -28,8 +28,8 @@ diff -ruN a/rtl/srch.sv b/rtl/srch.sv
      .time_do         (time_do),
      .primed_1x       (primed_1x),
 diff -ruN a/rtl/srch_ahb.sv b/rtl/srch_ahb.sv
---- a/rtl/srch_ahb.sv	2026-12-21 11:13:54.224710239 +0000
-+++ b/rtl/srch_ahb.sv	2026-12-21 11:14:06.721980735 +0000
+--- a/rtl/srch_ahb.sv	2026-12-21 13:41:19.439060115 +0000
++++ b/rtl/srch_ahb.sv	2026-12-21 13:41:19.464802888 +0000
 @@ -68,7 +68,7 @@
          read_only = 1'b1;
        end else if (haddr[10]) begin
@@ -40,8 +40,8 @@ diff -ruN a/rtl/srch_ahb.sv b/rtl/srch_ahb.sv
          case (reg_word)
            8'd1, 8'd3, 8'd4, 8'd5, 8'd6: read_only = 1'b0;
 diff -ruN a/rtl/srch_regs.sv b/rtl/srch_regs.sv
---- a/rtl/srch_regs.sv	2026-12-21 11:13:54.225136820 +0000
-+++ b/rtl/srch_regs.sv	2026-12-21 11:14:06.721701750 +0000
+--- a/rtl/srch_regs.sv	2026-12-21 13:41:19.442228978 +0000
++++ b/rtl/srch_regs.sv	2026-12-21 13:41:19.465104639 +0000
 @@ -45,10 +45,11 @@
    input  logic        done_do,
    input  logic        push_dropped,
@@ -91,8 +91,8 @@ diff -ruN a/rtl/srch_regs.sv b/rtl/srch_regs.sv
      endcase
    end
 diff -ruN a/rtl/srch_sched.sv b/rtl/srch_sched.sv
---- a/rtl/srch_sched.sv	2026-12-21 11:13:54.225343694 +0000
-+++ b/rtl/srch_sched.sv	2026-12-21 11:14:06.720692500 +0000
+--- a/rtl/srch_sched.sv	2026-12-21 13:41:19.443033047 +0000
++++ b/rtl/srch_sched.sv	2026-12-21 13:41:19.465672766 +0000
 @@ -26,6 +26,7 @@
    output logic [7:0]  level_do,
    output logic        busy_1x,
@@ -110,8 +110,8 @@ diff -ruN a/rtl/srch_sched.sv b/rtl/srch_sched.sv
      .pass_ready    (pass_ready),
      .pass_system   (pass_system),
 diff -ruN a/rtl/srch_sched_dispatch.sv b/rtl/srch_sched_dispatch.sv
---- a/rtl/srch_sched_dispatch.sv	2026-12-21 11:13:54.225407504 +0000
-+++ b/rtl/srch_sched_dispatch.sv	2026-12-21 11:14:06.720258877 +0000
+--- a/rtl/srch_sched_dispatch.sv	2026-12-21 13:41:19.444221786 +0000
++++ b/rtl/srch_sched_dispatch.sv	2026-12-21 13:41:19.800964290 +0000
 @@ -34,6 +34,7 @@
    output logic        task_invalid,
    output logic        busy_1x,
@@ -128,26 +128,22 @@ diff -ruN a/rtl/srch_sched_dispatch.sv b/rtl/srch_sched_dispatch.sv
    logic        d_need_valid;
    logic [15:0] d_need;
    logic        scan;
-@@ -368,6 +370,7 @@
-   assign accept_do = accept && pass_system;
-   assign load_do   = d_open && d_member && (!desc_valid || (!pass_system && !desc_need_met));
-   assign load_1x   = !d_open && task_active && !desc_valid;
-+  assign preempt   = load_do && !d_loaded && task_active;
- 
-   assign pass_valid = desc_valid && desc_need_met;
- 
-@@ -384,6 +387,7 @@
+@@ -384,6 +386,8 @@
        d_task       <= 5'd0;
        d_offset     <= 10'd0;
        d_ready      <= 1'b0;
 +      d_loaded     <= 1'b0;
++      preempt      <= 1'b0;
        d_need_valid <= 1'b0;
        d_need       <= 16'd0;
        scan         <= 1'b0;
-@@ -431,6 +435,10 @@
+@@ -431,6 +435,13 @@
          d_offset <= 10'd0;
        end
  
++      // The count's event is registered here, since the first-pass decode
++      // is too deep to reach the counter's carry chain in the same cycle.
++      preempt <= load_do && !d_loaded && task_active;
 +      if (load_do) begin
 +        d_loaded <= 1'b1;
 +      end
@@ -155,7 +151,7 @@ diff -ruN a/rtl/srch_sched_dispatch.sv b/rtl/srch_sched_dispatch.sv
        if (accept_do) begin
          if (pass_end) begin
            d_task   <= d_task + 5'd1;
-@@ -441,6 +449,7 @@
+@@ -441,6 +452,7 @@
        end else if (d_open && !d_member && !(desc_valid && pass_system)) begin
          if (d_task >= batch_count) begin
            d_ready      <= 1'b0;

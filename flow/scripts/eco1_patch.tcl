@@ -1,7 +1,20 @@
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
 read_db $::env(SRCH_ROUTED_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_thread_count $::env(NUM_CORES)
+# Start objects go by name, since the database reuses a destroyed object's
+# handle for the next one it creates.
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] 1
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 
 # released names for the cone session
 set insts_file $::env(OBJECTS_DIR)/eco1_released_insts.txt
@@ -221,8 +234,9 @@ proc buffer_tree {net} {
     foreach iterm [[lindex $nets $index] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
       set output [[driver_of_inst $inst] getNet]
-      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && $output ne "NULL"} {
+      if {$output ne "NULL"} {
         lappend nets $output
       }
     }
@@ -259,17 +273,20 @@ while {[llength $worklist]} {
       }
     }
     lappend removed [$inst getName]
+    dict unset start_insts [$inst getName]
     odb::dbInst_destroy $inst
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[is_diode $inst]} {
       lappend removed [$inst getName]
+      dict unset start_insts [$inst getName]
       odb::dbInst_destroy $inst
     }
   }
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
     dict set destroyed $net 1
+    dict unset start_nets [$net getName]
     odb::dbNet_destroy $net
   }
 }
@@ -498,28 +515,58 @@ dict for {index flops} $chains {
 }
 
 # fanout
-# A net that the new cells load beyond eight pins hands those loads to the
-# nets behind its buffers that have room, nearest first. What is left over
-# goes to repair_design in the repair stage.
+# A start net that the new cells load beyond eight pins first hands those
+# loads to other nets of its buffer tree with room, nearest first. What is
+# left goes behind a new buffer beside them, which also takes the net's
+# nearest other loads where the net would still be over the limit. Nets that
+# only new cells load are left to repair_design in the repair stage.
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc nearest_loads {net inst kind} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_diode [$iterm getInst]]} continue
+    if {[dict exists $::is_new [$iterm getInst]] != ($kind eq "new")} continue
+    lappend loads [list [distance $inst [$iterm getInst]] $iterm]
+  }
+  return [lmap entry [lsort -real -index 0 $loads] { lindex $entry 1 }]
+}
 
 set loaded [dict create]
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial]} {
+    if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $start_nets [$net getName]]} {
       dict set loaded $net 1
     }
   }
 }
+set fanout_buffers 0
 dict for {net flag} $loaded {
   if {[load_count $net] <= 8 || [$net getSigType] eq "CLOCK"} continue
-  set others [lrange [buffer_tree $net] 1 end]
+  set others [lsearch -all -inline -not [buffer_tree [tree_root $net]] $net]
   foreach iterm [$net getITerms] {
     if {[load_count $net] <= 8} break
     if {![$iterm isInputSignal] || ![dict exists $is_new [$iterm getInst]]} continue
     set best ""
     foreach other $others {
-      if {[load_count $other] >= 8} continue
+      if {[load_count $other] >= 8 || [driver_of $other] eq "NULL"} continue
       set length [distance [$iterm getInst] [[driver_of $other] getInst]]
       if {$best eq "" || $length < $best_length} {
         set best $other
@@ -529,9 +576,102 @@ dict for {net flag} $loaded {
     if {$best eq ""} break
     connect $iterm $best
   }
-  if {[load_count $net] > 8} {
-    puts "srch eco1: net [$net getName] left with [load_count $net] loads"
+  if {[load_count $net] <= 8} continue
+
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $is_new [$iterm getInst]]} {
+      lappend moved $iterm
+    }
   }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [find_master sg13g2_buf_4] [fresh_name [$net getName] cell]]
+  $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  dict set is_new $buffer 1
+  set output [odb::dbNet_create $block [fresh_name [$net getName] net]]
+  connect [$buffer findITerm A] $net
+  connect [$buffer findITerm X] $output
+  foreach iterm $moved {
+    connect $iterm $output
+  }
+  foreach iterm [nearest_loads $net $buffer old] {
+    if {[load_count $net] <= 8 || [load_count $output] >= 8} break
+    connect $iterm $output
+  }
+  incr fanout_buffers
+  puts "srch eco1: net [$net getName] buffered for [llength $moved] new loads, [load_count $net] loads left on it"
+}
+puts "srch eco1: $fanout_buffers buffers on start nets"
+
+# setup repair
+# The cones come from synthesis without the sizing that the flow gives
+# every other path. They are sized here at the slow corner on placement
+# estimates, with every start cell and every untouched net held as it is,
+# so that only new cells change. Buffering is left out: on the first trial
+# it strung 30 buf_1 cells on one path and missed by more than before. The
+# margin keeps setup positive on extracted wires, since the repair stage
+# that follows repairs hold and limits but finds no wire resistance for
+# setup repair.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+source $::env(SRCH_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts [format "srch eco1: setup %.3f ns before repair" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+repair_timing -setup -setup_margin $::env(SRCH_ECO1_SETUP_MARGIN) -sequence sizeup,swap -skip_last_gasp
+puts [format "srch eco1: setup %.3f ns after repair" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+report_checks -path_delay max -group_path_count 5 -format end
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Cells that the repair added join the new ones, and everything they touch
+# is routed again.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] || [dict exists $is_new $inst]} continue
+  lappend new_insts $inst
+  dict set is_new $inst 1
+}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement -max_displacement {400 200}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # routing
