@@ -60,15 +60,15 @@ $(stamps)/eco1-synth-sky130.$(eco1_sky130_hash): | $(stamps)/eco1-src.$(eco1_src
 # ECO on the routed database of release 1.0
 # The patch step copies the changed registers' fan-in cones from the patched
 # netlist into the final database of the repair stage and routes what it
-# touched. The repair stage's own script then repairs the result on
-# extracted wires, and the flow's report and stream steps finish it as for
-# the base run.
+# touched. The resize step sizes the new cells again on extracted wires. The
+# repair stage's own script then repairs the result on extracted wires, and
+# the flow's report and stream steps finish it as for the base run.
 eco1_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/eco1
-# Placement estimates read setup about 0.1 ns worse than the extracted wires
-# on the release 1.0 database (0.412 against 0.521 ns), and the new cells'
-# nets are routed after the repair, so the patch step repairs to 0.3 ns.
+# The patch step repairs the new cells to this setup slack at the slow
+# corner, on placement estimates and again on extracted wires, so that the
+# repair stage after it starts with setup met.
 eco1_setup_margin := 0.3
-eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl eco.tcl eco_extract.tcl),$(eco_hash) $(eco1_synth_hash) $(eco1_setup_margin))
+eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl eco1_resize.tcl eco.tcl eco_extract.tcl),$(eco_hash) $(eco1_synth_hash) $(eco1_setup_margin))
 
 .PHONY: eco1
 eco1: $(stamps)/eco1.$(eco1_hash)
@@ -78,7 +78,9 @@ $(stamps)/eco1.$(eco1_hash): $(stamps)/srch-eco.$(eco_hash) $(stamps)/eco1-synth
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco_results)/6_final.odb \
 	  SRCH_PATCHED_DB=$(eco1_synth_results)/1_synth.odb SRCH_ECO1_SETUP_MARGIN=$(eco1_setup_margin) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_patch.tcl) RUN_LOG_NAME_STEM=6_0_eco1 run
-	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1.odb \
+	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1.odb SRCH_ECO1_SETUP_MARGIN=$(eco1_setup_margin) \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco1_resize.tcl) RUN_LOG_NAME_STEM=6_0_eco1_resize run
+	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1_sized.odb \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(srch_flow) FLOW_VARIANT=eco1 do-6_report do-gds
 	$(call stamp,eco1,$(eco1_hash))

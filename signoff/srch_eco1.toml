@@ -172,3 +172,8 @@ max = 2297.77
 figure = "die_height_um"
 min = 1447.73
 max = 1447.75
+
+# the ECO against the routed database of release 1.0
+[frozen]
+start = "build/srch/results/ihp-sg13g2/srch/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]

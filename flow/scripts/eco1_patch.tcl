@@ -612,85 +612,129 @@ dict for {net flag} $loaded {
 puts "srch eco1: $fanout_buffers buffers on start nets"
 
 # setup repair
-# The cones come from synthesis without the sizing that the flow gives
-# every other path. They are sized here at the slow corner on placement
-# estimates, with every start cell and every untouched net held as it is,
-# so that only new cells change. Buffering is left out: on the first trial
-# it strung 30 buf_1 cells on one path and missed by more than before. The
-# margin keeps setup positive on extracted wires, since the repair stage
-# that follows repairs hold and limits but finds no wire resistance for
-# setup repair.
+# The cones come from synthesis without the buffering and sizing that the
+# flow gives every other path: decode nets of ten loads span the read
+# multiplexer. They are repaired here at the slow corner on placement
+# estimates, with every start cell and every net that reaches one held as
+# it is, so that only new cells and their own nets change. repair_design
+# buffers the new nets, and repair_timing only sizes cells, since with
+# buffering it strung 30 buf_1 cells on one path in a trial, and a pin swap
+# would reconnect a held net. eco1_resize.tcl sizes them again on the
+# extracted wires once they are routed.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(SRCH_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
 
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-puts [format "srch eco1: setup %.3f ns before repair" [expr {[sta::worst_slack_cmd max] * 1e9}]]
-repair_timing -setup -setup_margin $::env(SRCH_ECO1_SETUP_MARGIN) -sequence sizeup,swap -skip_last_gasp
-puts [format "srch eco1: setup %.3f ns after repair" [expr {[sta::worst_slack_cmd max] * 1e9}]]
-report_checks -path_delay max -group_path_count 5 -format end
-foreach object $held {
-  $object setDoNotTouch 0
-}
-
-# Cells that the repair added join the new ones, and everything they touch
-# is routed again.
-foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]] || [dict exists $is_new $inst]} continue
-  lappend new_insts $inst
-  dict set is_new $inst 1
-}
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+proc hold_start {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
     }
   }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement -max_displacement {400 200}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  # A new net that also loads a start cell (a scan link, a moved load) is
+  # held too, since the resizer stops on a held load pin.
+  foreach net [$::block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    set hold [dict exists $::start_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $::start_insts [[$iterm getInst] getName]]} {
+        set hold 1
+      }
+    }
+    if {$hold} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
 }
 
-# routing
+proc setup_slack {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e9}]
+}
+
+# Cells that a repair added or resized join the new ones, everything they
+# touch is routed again, and they are legalized with every other cell
+# locked.
+proc settle_repairs {masters} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_insts [$inst getName]]} continue
+    set changed [expr {![dict exists $::is_new $inst]}]
+    if {[dict exists $masters $inst] && [dict get $masters $inst] ne [[$inst getMaster] getName]} {
+      set changed 1
+    }
+    if {!$changed} continue
+    if {![dict exists $::is_new $inst]} {
+      lappend ::new_insts $inst
+      dict set ::is_new $inst 1
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::touched [$net getName] 1
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement -max_displacement {400 200}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc new_masters {} {
+  set masters [dict create]
+  foreach inst $::new_insts {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc repair_new {label} {
+  set held [hold_start]
+  set masters [new_masters]
+  puts [format "srch eco1: setup %.3f ns before the repair on %s" [setup_slack] $label]
+  repair_design
+  repair_timing -setup -setup_margin $::env(SRCH_ECO1_SETUP_MARGIN) -sequence sizeup -skip_last_gasp
+  puts [format "srch eco1: setup %.3f ns after the repair on %s" [setup_slack] $label]
+  report_checks -path_delay max -group_path_count 5 -format end
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  settle_repairs $masters
+}
+
 # The new cells' supply pins join the rails through global_connect and need
 # no wires of their own.
-global_connect
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc route_touched {} {
+  global_connect
+  set rerouted 0
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
-  incr rerouted
+  puts "srch eco1: $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
-puts "srch eco1: $rerouted nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+estimate_parasitics -placement
+repair_new "placement estimates"
+route_touched
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_0_eco1.odb
