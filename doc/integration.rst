@@ -315,10 +315,15 @@ the 40 ns shift budget would be a false miss at the functional period.
 Hand-off views
 ==============
 
-``make handoff`` writes the views below into ``build/handoff`` from the
-final database of the ECO stage. They are written into
-``build/handoff.partial``, which takes the final name only once every view
-is complete and has passed the script's own checks.
+``make handoff`` writes the views of release 1.1 below into
+``build/handoff`` from the final database of the functional ECO ``eco1``
+(``make eco1``). ``make handoff-1.0`` writes those of release 1.0 into
+``build/handoff-1.0`` from the final database of the repair stage (``make
+eco``), which the same checkout rebuilds. Both use the same scripts. The
+views are written into a folder that ends in ``.partial``, which takes the
+final name only once every view is complete and has passed the script's
+own checks. Release 1.1 keeps release 1.0's ports, pins, outline and
+constraints, so the two sets of views differ only inside the block.
 
 .. list-table::
    :header-rows: 1

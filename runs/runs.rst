@@ -165,3 +165,57 @@ parasitics and ideal clocks.
      - 0 (router, DRC and LVS clean)
      - 1,081,883 placed, equal to B10
      - r1-release-rebuild.rst
+   * - R3
+     - ``make eco`` at commit 5c8ef20 and ``signoff run signoff/srch.toml``, SIGNOFF PASS, record 18 of 18
+     - +0.521 (slow)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (router, DRC and LVS clean)
+     - 1,081,883 placed, equal to B10
+     - u1-u6-eco1.rst
+   * - U1
+     - eco1 patch and routing; repair stage stopped (RSZ-0089)
+     - -2.755 (slow, repair stage's extraction)
+     - not read
+     - +0.027 (fast)
+     - not read
+     - not read
+     - 1,167 cells added, 557 removed
+     - u1-u6-eco1.rst
+   * - U2
+     - as U1, with setup repair and buffering; repair stage stopped (RSZ-0089)
+     - -1.695 (slow, repair stage's extraction)
+     - not read
+     - +0.028 (fast)
+     - not read
+     - not read
+     - 1,167 added and 74 buffers
+     - u1-u6-eco1.rst
+   * - U3
+     - event registered, sizing only; repair stage stopped (RSZ-0089)
+     - -0.362 (slow, repair stage's extraction)
+     - not read
+     - +0.022 (fast)
+     - not read
+     - not read
+     - 1,155 cells added, 557 removed
+     - u1-u6-eco1.rst
+   * - U4, U5
+     - decode nets buffered; repair stage stopped (RSZ-0089); U5 sized U4's database on extracted wires
+     - -0.146, then +0.171 (slow)
+     - not read
+     - +0.024 (fast)
+     - not read
+     - not read
+     - 1,155 added, 52 buffers
+     - u1-u6-eco1.rst
+   * - U6
+     - ``make eco1`` at commit 998ba5f; repair stage stopped in ``repair_antennas`` (signal 11)
+     - +0.120 (slow, repair stage's extraction)
+     - 0
+     - +0.022 (fast, before hold repair)
+     - not read
+     - 18 antenna nets, not repaired
+     - 1,155 cells added, 557 removed
+     - u1-u6-eco1.rst

@@ -177,3 +177,6 @@ max = 1447.75
 [frozen]
 start = "build/srch/results/ihp-sg13g2/srch/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The exceptions (the start cells that the patch step sweeps, as the check
+# reports them) and the goals on cells_added, cells_removed and
+# nets_rerouted are set from the first ECO run that completes.
