@@ -323,7 +323,9 @@ eco``), which the same checkout rebuilds. Both use the same scripts. The
 views are written into a folder that ends in ``.partial``, which takes the
 final name only once every view is complete and has passed the script's
 own checks. Release 1.1 keeps release 1.0's ports, pins, outline and
-constraints, so the two sets of views differ only inside the block.
+constraints, so the two sets of views differ only inside the block. The
+views of release 1.1 are not written yet, since its ECO has no final
+database (run U6).
 
 .. list-table::
    :header-rows: 1

@@ -9,15 +9,20 @@ sorter reports the strongest peaks of each search task to finger management
 on a 64-bit valid/ready link. Software controls it over a 32-bit AHB-Lite
 port on the 50 MHz fabric clock. The block also carries the decoder's 96-bit
 soft-symbol bus through exactly two register stages. A sky130hd netlist of
-the same RTL is synthesized as the reference.
+the same RTL is synthesized as the reference. Release 1.1, in work, adds the
+read-only `PREEMPTS` register, which counts the EV-DO rounds that interrupt
+a 1x search, as a functional ECO on the routed database of release 1.0.
 
 <img src="runs/b10_routed.png" alt="routed layout of run B10, each unit in its own colour" width="480">
 
 ## Targets and results
 
-Every figure comes from run B10 (`runs/b10-closing-run.rst`), whose flow
-stages were built at commit d7f3448 in a clean clone and signed off with
-`make signoff` at commit e28a244, unless another run is named.
+The table is that of release 1.0, the current release. Every figure comes
+from run B10 (`runs/b10-closing-run.rst`), whose flow stages were built at
+commit d7f3448 in a clean clone and signed off with `make signoff` at commit
+e28a244, unless another run is named. Run R3 (`runs/u1-u6-eco1.rst`)
+rebuilt the same database at commit 5c8ef20 and gave SIGNOFF PASS with the
+same figures (record 18 of 18).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,24 +48,45 @@ stages were built at commit d7f3448 in a clean clone and signed off with
 
 ## Status
 
-This is release 1.0 of the block, tagged `v1.0`. The SG13G2 level is
-signed off: run B10 gave SIGNOFF PASS with every check of `signoff run
-signoff/srch.toml`, the lock check judged against the locked limits, and
-every project check passed on the same build. `signoff run
-signoff/srch.toml --release` on that build also gave SIGNOFF PASS, with
-nothing held open, and `make handoff` wrote the views from its database
-(`runs/release-1.0.rst`). Nothing stands in `signoff/pending`. The sky130 reference, which the requirements leave
-synthesized only, passed every check of the function and logic groups
-(lock, design, size, structure, bench, crossings, equivalence, coverage,
-rtl, mutants and gate-level simulation), and its verdict is PARTIAL
-because the layout and timing checks are left out for an unrouted
-netlist.
+Release 1.0 is commit bb855c8. Each release is named by its commit, here
+and in its release record (`runs/release-1.0.rst`), and a tag (`v1.0`) is
+made on that commit at hand-off; the repository itself holds no tag. The
+SG13G2 level of release 1.0 is signed off: run B10 gave SIGNOFF PASS with
+every check of `signoff run signoff/srch.toml`, the lock check judged
+against the locked limits, and every project check passed on the same
+build. `signoff run signoff/srch.toml --release` on that build also gave
+SIGNOFF PASS, with nothing held open. The sky130 reference, which the
+requirements leave synthesized only, passed every check of the function
+and logic groups (lock, design, size, structure, bench, crossings,
+equivalence, coverage, rtl, mutants and gate-level simulation), and its
+verdict is PARTIAL because the layout and timing checks are left out for
+an unrouted netlist. Release 1.0 stays buildable from this checkout: `make
+eco` rebuilds its database from `rtl/` and `tb/`, which are its released
+sources, and `make handoff-1.0` writes its views.
+
+Release 1.1 is not signed off and has no views yet. It is specified (the
+specification's section Preemption count and the interface
+specification's Registers and Resets), reviewed (design review E1 to E5),
+and its patches in `eco/eco1` pass `signoff run signoff/srch_eco1.toml
+--only lock,design,bench,coverage,mutants` (bench 15 of 15, coverage and
+mutants passed). The sky130 reference synthesized from the patched RTL
+passes every function and logic check (`srch_sky130_eco1`, PARTIAL with 11
+passed, as for release 1.0). The ECO script (`make eco1`) copies the
+changed registers' cones into release 1.0's routed database, sizes them on
+extracted wires and meets setup at every corner (+0.120 ns at slow in run
+U6), but the repair stage that follows stopped with a crash of the router's
+`repair_antennas` on the 18 nets with antenna faults, so no final database
+exists yet (`runs/u1-u6-eco1.rst`). The sign-off of `srch_eco1` beyond its
+function checks, the own checks with `own_release=1.1`, the views of
+release 1.1 and its release run were therefore not run, and
+`signoff/pending` lists the item.
 
 The RTL was frozen at commit 1e139e2 with `LANES` = 24. Two RTL changes
-followed, each for a reason named in its commit: the crossing's toggle
-synchronizers went behind a kit wrapper, and registers that synthesis
-merged were removed so that sign-off can pair every register with the RTL
-(design review F2). They keep the same 8,155 flip-flops.
+followed in release 1.0, each for a reason named in its commit: the
+crossing's toggle synchronizers went behind a kit wrapper, and registers
+that synthesis merged were removed so that sign-off can pair every register
+with the RTL (design review F2). Release 1.1 adds 34 flip-flops: the
+dispatcher's round flag and registered event, and the 32-bit count.
 
 What was not checked: the kit's extra DRC rules (left out, as at a release
 of a design of over 10,000 cells, because they take over an hour on this
@@ -72,24 +98,33 @@ with OpenROAD's detailed router in a small trial chip, which reached the
 pins through the old, fully obstructed abstract as well, so the trial
 shows little. The chip's own router was not tried.
 
-Known weaknesses: the Liberty models are optimistic at the inputs by up to
-0.23 ns at the slow corner against flat timing, because they carry no
-derates (see the integration notes, section Hand-off views), and the
-worst hold slack is 31 ps, at the south system-time inputs.
+Known weaknesses: the worst hold slack is 31 ps, at the south system-time
+inputs. The Liberty models now carry the block's derates in their setup
+and hold values and are no more optimistic than flat timing at any compared
+arc (within 0.1 ps), and pessimistic by up to 0.086 ns at the inputs
+(integration notes, section Hand-off views); the views of release 1.0 as
+handed over were written before this change.
 
 ## Hand-off views
 
-`make handoff` writes the views for chip integration into `build/handoff`
-from the ECO stage's final database: `srch.gds`, the abstract `srch.lef`
-with every signal pin open to the die edge, the netlist `srch.v`, the
-parasitics `srch_slow.spef`, `srch_fast.spef` and `srch_typ.spef` with the
-corner scale in their values, the Liberty models `srch_func_CORNER.lib`
-and `srch_shift_CORNER.lib`, and the constraints `srch_func.sdc` and
-`srch_shift.sdc`. The integration notes (`doc/integration.rst`) give each
-view's corner, mode, writer and omissions, the map from every sky130 macro
-and clock cell to its SG13G2 replacement, and the reason for every
-constraint. `make check-lef` and `make check-handoff` hold the abstract and
-the netlist and parasitics against the layout and sign-off.
+`make handoff` writes the views of release 1.1 for chip integration into
+`build/handoff` from the final database of the functional ECO (`make
+eco1`), and `make handoff-1.0` writes those of release 1.0 into
+`build/handoff-1.0` from the repair stage's final database (`make eco`).
+Each set holds `srch.gds`, the abstract `srch.lef` with every signal pin
+open to the die edge, the netlist `srch.v`, the parasitics
+`srch_slow.spef`, `srch_fast.spef` and `srch_typ.spef` with the corner
+scale in their values, the Liberty models `srch_func_CORNER.lib` and
+`srch_shift_CORNER.lib`, and the constraints `srch_func.sdc` and
+`srch_shift.sdc`. The models carry the block's 5% derates in their setup
+and hold values, and every `make handoff` compares each of them with flat
+timing and fails where one is optimistic. The integration notes
+(`doc/integration.rst`) give each view's corner, mode, writer and
+omissions, the method of the derates and the pessimism that remains, the
+map from every sky130 macro and clock cell to its SG13G2 replacement, and
+the reason for every constraint. `make check-lef` and `make check-handoff`
+hold the abstract and the netlist and parasitics against the layout and
+sign-off.
 
 ## Layout of the repository
 
@@ -99,6 +134,7 @@ the netlist and parasitics against the layout and sign-off.
 | `rtl/` | SystemVerilog RTL; `rtl/ihp` and `rtl/sky130` hold the kit wrappers |
 | `model/` | bit-exact reference model and the generator of the test vectors |
 | `tb/` | the self-checking top-level testbench |
+| `eco/` | the RTL, testbench, model and test-case patches of each ECO (`eco/eco1`: release 1.1) |
 | `tests/` | generated vectors, expected results and trace signatures in `tests/cases`, and the benches of the own checks |
 | `flow/` | ORFS configurations, constraints by mode, our Tcl hooks and the ECO and hand-off scripts |
 | `scripts/` | the project's own checks, the per-unit cell table and the layout picture |
@@ -118,29 +154,36 @@ SRAMs' early clock on the final database (`make check-clocks`), the kit
 separation of the two netlists (`make check-netlists`), the map of the
 reference's macros and clock cells to SG13G2 (`make check-map`), the
 per-unit cell table of the specification (`make check-unit-table`) and the
-hand-off views (`make check-lef`, `make check-handoff`), each with a case
-that must fail.
+hand-off views (`make check-lef`, `make check-handoff`, and the comparison
+of the models with flat timing in `make handoff`, with `make
+check-models-case`), each with a case that must fail. They judge release
+1.0 by default and release 1.1 with `own_release=1.1`. `patch` applies the
+ECO's patches.
 
 ## Test command
 
     make ci
 
 This runs the model's self-test, `signoff run signoff/srch.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement,
-`signoff run --early` on the placed SG13G2 database and on the synthesized
-sky130hd netlist, the floorplan check, the netlist check and the map
-check, each with its failing case. `.ci/run` installs what it uses and
-calls it.
+lock,design,bench,coverage,mutants`, the same for release 1.1 on the
+patched copy (`signoff run signoff/srch_eco1.toml` after `make
+eco1-src`), the flow through global placement, `signoff run --early` on the
+placed SG13G2 database and on the synthesized sky130hd netlist, the
+floorplan check, the netlist check and the map check, each with its
+failing case. `.ci/run` installs what it uses and calls it.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-ECO stage on the routed database, runs the sign-off command on each level
-and then the project's own checks on the final database, the hand-off
-views among them. The sky130 reference is synthesized only, so it is held
-to the function and logic checks, and the database that its synthesis step
-writes serves as its final database. `make place`, `make cts`, `make
-route`, `make final` and `make eco` run the flow stage by stage into
-`build/`. A stage is redone when the content of its inputs changes. `make
-picture` draws the ECO stage's final database, with each unit in its own
-colour and a legend below the outline, into
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, runs its
+repair stage, runs the functional ECO of release 1.1 on that database (which
+stops in the repair stage today, see Status), runs
+the sign-off command on all four levels (`srch`, `srch_sky130`,
+`srch_eco1`, `srch_sky130_eco1`), and then the project's own checks on both
+final databases, the hand-off views among them. `make -j2 signoff` runs
+two levels' sign-off at a time. The sky130 references are synthesized only,
+so they are held to the function and logic checks, and the database that
+their synthesis step writes serves as their final database. `make place`,
+`make cts`, `make route`, `make final`, `make eco` and `make eco1` run the
+flow stage by stage into `build/`. A stage is redone when the content of
+its inputs changes. `make picture` draws the final database of `make eco1`
+(release 1.1), with each unit in its own colour and a legend below the outline, into
 `build/picture/srch_routed.png`. Another database can be drawn with `make
 picture picture_db=PATH`, which leaves the flow alone.
