@@ -166,8 +166,12 @@ Next steps
   rather than at the mean of all their neighbours, or cluster the cone by
   read-data bit, which shortens the nets that broke the antenna rule.
 - Repair antennas in the resize step, on its own session, so that the
-  repair stage finds none, and trace the crash of ``repair_antennas`` with
-  the resize step's database, which reproduces the 18 faults.
+  repair stage finds none, and trace the crash of ``repair_antennas``. It
+  reproduces in three minutes without the repair stage: a session that
+  reads the resize step's database, sources the flow's global-route
+  settings, runs ``global_route -start_incremental`` and
+  ``-end_incremental``, finds the same 18 nets with ``check_antennas`` and
+  then crashes in ``repair_antennas`` with the same signal 11.
 - Then write the ``[frozen]`` exceptions and the goals on ``cells_added``
   (about 1,200), ``cells_removed`` (557 swept by the patch step) and
   ``nets_rerouted`` from the first complete run, sign off ``srch_eco1``,
