@@ -20,7 +20,14 @@ release 1.0's. The repair stage printed the figures of B10 and R1::
    srch eco after: fast setup 3.077 ns, hold 0.028 ns, 0 slew, 0 capacitance, 0 fanout
 
 ``signoff run signoff/srch.toml`` on it gave SIGNOFF PASS with 30 checks
-passed and ``record`` 18 of 18, so this database is release 1.0's.
+passed and ``record`` 18 of 18, so this database is release 1.0's. ``make
+-k own-checks`` on its final database, as ``make signoff`` runs them, passed
+with every case failing as it must: scan shift 0 of 256 bits wrong on all
+nine chains, the four-state reset check, the SRAMs' early clock (leads
+1.291 to 1.397 ns, port registers within 0.157 ns of their mean), the
+floorplan, netlist, map and unit-table checks, and ``make handoff-1.0``
+with the derated models, ``check-lef``, ``check-handoff`` against this
+run's sign-off and ``check-models-case``.
 
 U1: the cones copied as synthesized
 ===================================
