@@ -68,20 +68,40 @@ eco1_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/eco1
 # corner, on placement estimates and again on extracted wires, so that the
 # repair stage after it starts with setup met.
 eco1_setup_margin := 0.3
-eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl eco1_resize.tcl eco.tcl eco_extract.tcl),$(eco_hash) $(eco1_synth_hash) $(eco1_setup_margin))
+eco1_patch_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl),$(eco_hash) $(eco1_synth_hash) $(eco1_setup_margin))
+eco1_resize_hash := $(call digest,$(addprefix flow/scripts/,eco1_resize.tcl eco_extract.tcl),$(eco1_patch_hash) $(eco1_setup_margin))
+eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_repair.tcl eco.tcl eco_extract.tcl),$(eco1_resize_hash))
+eco1_logs := $(BUILD_DIR)/srch/logs/ihp-sg13g2/srch/eco1
+eco1_reports := $(BUILD_DIR)/srch/reports/ihp-sg13g2/srch/eco1
+eco1_objects := $(BUILD_DIR)/srch/objects/ihp-sg13g2/srch/eco1
 
-.PHONY: eco1
-eco1: $(stamps)/eco1.$(eco1_hash)
-$(stamps)/eco1.$(eco1_hash): $(stamps)/srch-eco.$(eco_hash) $(stamps)/eco1-synth.$(eco1_synth_hash)
-	rm -rf $(eco1_results) $(BUILD_DIR)/srch/logs/ihp-sg13g2/srch/eco1 $(BUILD_DIR)/srch/reports/ihp-sg13g2/srch/eco1 \
-	  $(BUILD_DIR)/srch/objects/ihp-sg13g2/srch/eco1
+# Each step is a stage of its own, so that a change restarts the ECO from
+# the step that it touches.
+.PHONY: eco1 eco1-patch eco1-resize
+eco1-patch: $(stamps)/eco1-patch.$(eco1_patch_hash)
+$(stamps)/eco1-patch.$(eco1_patch_hash): $(stamps)/srch-eco.$(eco_hash) $(stamps)/eco1-synth.$(eco1_synth_hash)
+	rm -rf $(eco1_results) $(eco1_logs) $(eco1_reports) $(eco1_objects)
+	rm -f $(stamps)/eco1-resize.* $(stamps)/eco1.*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco_results)/6_final.odb \
 	  SRCH_PATCHED_DB=$(eco1_synth_results)/1_synth.odb SRCH_ECO1_SETUP_MARGIN=$(eco1_setup_margin) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_patch.tcl) RUN_LOG_NAME_STEM=6_0_eco1 run
+	$(call stamp,eco1-patch,$(eco1_patch_hash))
+
+eco1-resize: $(stamps)/eco1-resize.$(eco1_resize_hash)
+$(stamps)/eco1-resize.$(eco1_resize_hash): $(stamps)/eco1-patch.$(eco1_patch_hash)
+	rm -f $(eco1_results)/6_0_eco1_sized.odb $(stamps)/eco1.*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1.odb SRCH_ECO1_SETUP_MARGIN=$(eco1_setup_margin) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_resize.tcl) RUN_LOG_NAME_STEM=6_0_eco1_resize run
+	$(call stamp,eco1-resize,$(eco1_resize_hash))
+
+# The repair step runs the repair stage's script of release 1.0, unchanged,
+# under eco1_repair.tcl, which keeps its antenna repair clear of the
+# diodes' names of release 1.0.
+eco1: $(stamps)/eco1.$(eco1_hash)
+$(stamps)/eco1.$(eco1_hash): $(stamps)/eco1-resize.$(eco1_resize_hash)
+	rm -f $(addprefix $(eco1_results)/,6_1_fill.odb 6_1_fill.sdc 6_final.*) $(eco1_reports)/*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1_sized.odb \
-	  RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	  RUN_SCRIPT=$(abspath flow/scripts/eco1_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(srch_flow) FLOW_VARIANT=eco1 do-6_report do-gds
 	$(call stamp,eco1,$(eco1_hash))
 
