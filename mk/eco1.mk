@@ -70,18 +70,22 @@ eco1_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/eco1
 eco1_setup_margin := 0.3
 eco1_patch_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl),$(eco_hash) $(eco1_synth_hash) $(eco1_setup_margin))
 eco1_resize_hash := $(call digest,$(addprefix flow/scripts/,eco1_resize.tcl eco_extract.tcl),$(eco1_patch_hash) $(eco1_setup_margin))
-eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_repair.tcl eco.tcl eco_extract.tcl),$(eco1_resize_hash))
+# The antenna step repairs the ratio to this margin in percent, since the
+# nets are routed again after it.
+eco1_antenna_margin := 20
+eco1_antenna_hash := $(call digest,$(addprefix flow/scripts/,eco1_antenna.tcl eco1_diodes.tcl),$(eco1_resize_hash) $(eco1_antenna_margin))
+eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_repair.tcl eco1_diodes.tcl eco.tcl eco_extract.tcl),$(eco1_antenna_hash))
 eco1_logs := $(BUILD_DIR)/srch/logs/ihp-sg13g2/srch/eco1
 eco1_reports := $(BUILD_DIR)/srch/reports/ihp-sg13g2/srch/eco1
 eco1_objects := $(BUILD_DIR)/srch/objects/ihp-sg13g2/srch/eco1
 
 # Each step is a stage of its own, so that a change restarts the ECO from
 # the step that it touches.
-.PHONY: eco1 eco1-patch eco1-resize
+.PHONY: eco1 eco1-patch eco1-resize eco1-antenna
 eco1-patch: $(stamps)/eco1-patch.$(eco1_patch_hash)
 $(stamps)/eco1-patch.$(eco1_patch_hash): $(stamps)/srch-eco.$(eco_hash) $(stamps)/eco1-synth.$(eco1_synth_hash)
 	rm -rf $(eco1_results) $(eco1_logs) $(eco1_reports) $(eco1_objects)
-	rm -f $(stamps)/eco1-resize.* $(stamps)/eco1.*
+	rm -f $(stamps)/eco1-resize.* $(stamps)/eco1-antenna.* $(stamps)/eco1.*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco_results)/6_final.odb \
 	  SRCH_PATCHED_DB=$(eco1_synth_results)/1_synth.odb SRCH_ECO1_SETUP_MARGIN=$(eco1_setup_margin) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_patch.tcl) RUN_LOG_NAME_STEM=6_0_eco1 run
@@ -89,18 +93,28 @@ $(stamps)/eco1-patch.$(eco1_patch_hash): $(stamps)/srch-eco.$(eco_hash) $(stamps
 
 eco1-resize: $(stamps)/eco1-resize.$(eco1_resize_hash)
 $(stamps)/eco1-resize.$(eco1_resize_hash): $(stamps)/eco1-patch.$(eco1_patch_hash)
-	rm -f $(eco1_results)/6_0_eco1_sized.odb $(stamps)/eco1.*
+	rm -f $(eco1_results)/6_0_eco1_sized.odb $(stamps)/eco1-antenna.* $(stamps)/eco1.*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1.odb SRCH_ECO1_SETUP_MARGIN=$(eco1_setup_margin) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_resize.tcl) RUN_LOG_NAME_STEM=6_0_eco1_resize run
 	$(call stamp,eco1-resize,$(eco1_resize_hash))
 
-# The repair step runs the repair stage's script of release 1.0, unchanged,
-# under eco1_repair.tcl, which keeps its antenna repair clear of the
-# diodes' names of release 1.0.
-eco1: $(stamps)/eco1.$(eco1_hash)
-$(stamps)/eco1.$(eco1_hash): $(stamps)/eco1-resize.$(eco1_resize_hash)
-	rm -f $(addprefix $(eco1_results)/,6_1_fill.odb 6_1_fill.sdc 6_final.*) $(eco1_reports)/*
+# The antenna step inserts the diodes that the new nets need, and takes
+# out the wires of the nets that it repaired.
+eco1-antenna: $(stamps)/eco1-antenna.$(eco1_antenna_hash)
+$(stamps)/eco1-antenna.$(eco1_antenna_hash): $(stamps)/eco1-resize.$(eco1_resize_hash)
+	rm -f $(eco1_results)/6_0_eco1_diodes.odb $(stamps)/eco1.*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1_sized.odb \
+	  SRCH_ECO1_ANTENNA_MARGIN=$(eco1_antenna_margin) \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco1_antenna.tcl) RUN_LOG_NAME_STEM=6_0_eco1_antenna run
+	$(call stamp,eco1-antenna,$(eco1_antenna_hash))
+
+# The repair step runs the repair stage's script of release 1.0, unchanged,
+# under eco1_repair.tcl, which keeps any antenna repair of its own clear of
+# the diodes' names of release 1.0.
+eco1: $(stamps)/eco1.$(eco1_hash)
+$(stamps)/eco1.$(eco1_hash): $(stamps)/eco1-antenna.$(eco1_antenna_hash)
+	rm -f $(addprefix $(eco1_results)/,6_1_fill.odb 6_1_fill.sdc 6_final.*) $(eco1_reports)/*
+	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1_diodes.odb \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(srch_flow) FLOW_VARIANT=eco1 do-6_report do-gds
 	$(call stamp,eco1,$(eco1_hash))
