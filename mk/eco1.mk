@@ -113,7 +113,8 @@ $(stamps)/eco1-antenna.$(eco1_antenna_hash): $(stamps)/eco1-resize.$(eco1_resize
 # the diodes' names of release 1.0.
 eco1: $(stamps)/eco1.$(eco1_hash)
 $(stamps)/eco1.$(eco1_hash): $(stamps)/eco1-antenna.$(eco1_antenna_hash)
-	rm -f $(addprefix $(eco1_results)/,6_1_fill.odb 6_1_fill.sdc 6_final.*) $(eco1_reports)/*
+	rm -f $(addprefix $(eco1_results)/,6_1_fill.odb 6_1_fill.sdc 6_final.*) \
+	  $(eco1_reports)/eco_route_drc.rpt $(eco1_reports)/6_* $(eco1_reports)/final_*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1_diodes.odb \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(srch_flow) FLOW_VARIANT=eco1 do-6_report do-gds
