@@ -4,7 +4,7 @@ signoff_out := $(BUILD_DIR)/signoff-ci
 sky130_netlist := $(BUILD_DIR)/srch_sky130/results/sky130hd/srch/base/1_2_yosys.v
 
 .PHONY: ci model-test function early
-ci: model-test function eco1-function place early check-floorplan check-floorplan-case check-netlists check-netlists-case \
+ci: model-test function eco1-function check-loops-case place early check-floorplan check-floorplan-case check-netlists check-netlists-case \
   check-map check-map-case
 
 model-test:
@@ -55,4 +55,6 @@ own-checks: check-floorplan check-floorplan-case check-netlists check-netlists-c
   check-clocks check-clocks-case check-map check-map-case
 ifneq ($(own_release),1.1)
 own-checks: check-unit-table check-unit-table-case unit-table-case
+else
+own-checks: check-loops-case
 endif

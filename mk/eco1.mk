@@ -68,7 +68,7 @@ eco1_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/eco1
 # corner, on placement estimates and again on extracted wires, so that the
 # repair stage after it starts with setup met.
 eco1_setup_margin := 0.3
-eco1_patch_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl),$(eco_hash) $(eco1_synth_hash) $(eco1_setup_margin))
+eco1_patch_hash := $(call digest,$(addprefix flow/scripts/,eco1_cones.tcl eco1_patch.tcl eco1_loops.tcl),$(eco_hash) $(eco1_synth_hash) $(eco1_setup_margin))
 eco1_resize_hash := $(call digest,$(addprefix flow/scripts/,eco1_resize.tcl eco_extract.tcl),$(eco1_patch_hash) $(eco1_setup_margin))
 # The antenna step repairs the ratio to this margin in percent, since the
 # nets are routed again after it.
@@ -129,3 +129,14 @@ $(stamps)/srch-handoff-1.1.$(handoff_1_1_hash): $(stamps)/eco1.$(eco1_hash)
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_HANDOFF_DIR=$(BUILD_DIR)/handoff \
 	  RUN_SCRIPT=$(abspath flow/scripts/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff run
 	$(call stamp,srch-handoff-1.1,$(handoff_1_1_hash))
+
+# The patch step's loop check must stop on a ring of two buffers.
+.PHONY: check-loops-case
+check-loops-case: $(stamps)/platform.$(platform_hash)
+	mkdir -p $(BUILD_DIR)/own-checks-1.1
+	SRCH_PLATFORM=$(platform_dir) openroad -no_init -no_splash -exit flow/scripts/eco1_loops_case.tcl \
+	  > $(BUILD_DIR)/own-checks-1.1/check-loops-case.log 2>&1; \
+	status=$$?; cat $(BUILD_DIR)/own-checks-1.1/check-loops-case.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^\[ERROR FLW-0222\] 1 combinational loops in tests/cases/loop_ring.v' \
+	  $(BUILD_DIR)/own-checks-1.1/check-loops-case.log; then \
+	  echo "check_loops passed a ring of two buffers"; exit 1; fi

@@ -159,14 +159,19 @@ proc database_net {name} {
       if {$bterm eq "NULL"} {
         utl::error FLW 211 "no port [lindex $place 1]"
       }
+      # The new cells take the port's signal behind its input buffer, and
+      # behind the hold delay cells ahead of it: in run U8 haddr[2] and
+      # haddr[3] reached a delay cell first, the new decode was joined to
+      # the ports themselves, and the buffers were swept.
       set net [$bterm getNet]
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
-          lappend loads $iterm
+      while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+            lappend loads $iterm
+          }
         }
-      }
-      if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|dlygate)} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
         set net [[driver_of_inst [[lindex $loads 0] getInst]] getNet]
       }
     }
@@ -228,13 +233,17 @@ foreach flop $eco1_flops {
   }
 }
 
-proc buffer_tree {net} {
+# The nets of a buffer tree, from its root net down. With start_only, the
+# tree follows only start buffers: a new buffer of a copied cone may also
+# load the root, and its own output is then no place for its input.
+proc buffer_tree {net {start_only 0}} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+      if {$start_only && ![dict exists $::start_insts [$inst getName]]} continue
       set output [[driver_of_inst $inst] getNet]
       if {$output ne "NULL"} {
         lappend nets $output
@@ -527,7 +536,8 @@ proc tree_root {net} {
       return $net
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+        || ![dict exists $::start_insts [$inst getName]]} {
       return $net
     }
     set input [[$inst findITerm A] getNet]
@@ -560,7 +570,11 @@ foreach inst $new_insts {
 set fanout_buffers 0
 dict for {net flag} $loaded {
   if {[load_count $net] <= 8 || [$net getSigType] eq "CLOCK"} continue
-  set others [lsearch -all -inline -not [buffer_tree [tree_root $net]] $net]
+  # Only start buffers are followed, so that no load moves behind itself:
+  # in run U8 a new buffer of the dispatcher's cone loaded d_task[0] and
+  # was handed to the output of its own chain, which made a loop that the
+  # equivalence check found.
+  set others [lsearch -all -inline -not [buffer_tree [tree_root $net] 1] $net]
   foreach iterm [$net getITerms] {
     if {[load_count $net] <= 8} break
     if {![$iterm isInputSignal] || ![dict exists $is_new [$iterm getInst]]} continue
@@ -626,6 +640,11 @@ set ::clock_tree_built 1
 source $::env(SRCH_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# No combinational loop: the start database has none, and a patch that
+# makes one stops here.
+source $::env(SRCH_SCRIPTS)/eco1_loops.tcl
+check_loops "after the patch"
 
 proc hold_start {} {
   set held {}
@@ -736,5 +755,6 @@ estimate_parasitics -placement
 repair_new "placement estimates"
 route_touched
 check_placement
+check_loops "after the repairs"
 
 write_db $::env(RESULTS_DIR)/6_0_eco1.odb
