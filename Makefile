@@ -48,7 +48,7 @@ $(stamps)/platform.$(platform_hash):
 
 # sg13g2 block
 
-srch_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+srch_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/srch/config.mk) WORK_HOME=$(BUILD_DIR)/srch NUM_CORES=$(NUM_CORES)
 srch_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/base
 flow_constraints := $(addprefix flow/constraints/,srch_flow.sdc srch_func.sdc srch_common.sdc)
@@ -143,7 +143,7 @@ picture: $(if $(filter command line,$(origin picture_db)),,eco1)
 
 # sky130hd reference, synthesized only
 
-sky130_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+sky130_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/srch_sky130/config.mk) WORK_HOME=$(BUILD_DIR)/srch_sky130 NUM_CORES=$(NUM_CORES)
 sky130_constraints := $(addprefix flow/constraints/,srch_sky130.sdc srch_func.sdc srch_common.sdc)
 sky130_hash := $(call digest,$(RTL_SKY130) flow/srch_sky130/config.mk $(sky130_constraints),$(NUM_CORES) $(SRCH_LANES))

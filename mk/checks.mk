@@ -25,7 +25,7 @@ early: place synth-sky130
 # full sign-off: every level from the sources to GDS, release 1.0 and the
 # ECO of release 1.1, then the command and our own scripts on both; every
 # step runs, and the target fails at the end if any of them failed. The four
-# levels are targets of their own, so that make -j2 runs two at a time.
+# levels are targets of their own.
 .PHONY: signoff signoff-srch signoff-srch_sky130 signoff-srch_eco1 signoff-srch_sky130_eco1
 signoff:
 	status=0; \

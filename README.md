@@ -177,8 +177,12 @@ repair stage, runs the functional ECO of release 1.1 on that database (which
 stops in the repair stage today, see Status), runs
 the sign-off command on all four levels (`srch`, `srch_sky130`,
 `srch_eco1`, `srch_sky130_eco1`), and then the project's own checks on both
-final databases, the hand-off views among them. `make -j2 signoff` runs
-two levels' sign-off at a time. The sky130 references are synthesized only,
+final databases, the hand-off views among them. Its four levels are
+targets of their own (`signoff-srch` and so on). A clean clone's `make -j2
+signoff` failed: the flow's own make ran its steps in parallel and read
+files that another step was still writing. The flow's make now runs with
+`-j1` under any `-j`, and `make -j2 signoff` was not tried again, so
+`make signoff` is the tested form. The sky130 references are synthesized only,
 so they are held to the function and logic checks, and the database that
 their synthesis step writes serves as their final database. `make place`,
 `make cts`, `make route`, `make final`, `make eco` and `make eco1` run the
