@@ -30,7 +30,7 @@ eco1_rtl_sg13g2 = $(sort $(wildcard $(eco1_src)/rtl/*.sv $(eco1_src)/rtl/ihp/*.s
 eco1_rtl_sky130 = $(sort $(wildcard $(eco1_src)/rtl/*.sv $(eco1_src)/rtl/sky130/*.sv))
 
 # patched SG13G2 netlist, the ECO's files.synth
-eco1_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+eco1_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/srch/config.mk) WORK_HOME=$(eco1_dir)/srch NUM_CORES=$(NUM_CORES) \
   RTL_SG13G2="$(eco1_rtl_sg13g2)"
 eco1_synth_results := $(eco1_dir)/srch/results/ihp-sg13g2/srch/base
@@ -44,7 +44,7 @@ $(stamps)/eco1-synth.$(eco1_synth_hash): $(stamps)/platform.$(platform_hash) | $
 	$(call stamp,eco1-synth,$(eco1_synth_hash))
 
 # patched sky130hd reference, synthesized only
-eco1_sky130_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+eco1_sky130_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/srch_sky130/config.mk) WORK_HOME=$(eco1_dir)/srch_sky130 NUM_CORES=$(NUM_CORES) \
   RTL_SKY130="$(eco1_rtl_sky130)"
 eco1_sky130_results := $(eco1_dir)/srch_sky130/results/sky130hd/srch/base
@@ -74,18 +74,19 @@ eco1_resize_hash := $(call digest,$(addprefix flow/scripts/,eco1_resize.tcl eco_
 # nets are routed again after it.
 eco1_antenna_margin := 20
 eco1_antenna_hash := $(call digest,$(addprefix flow/scripts/,eco1_antenna.tcl eco1_diodes.tcl),$(eco1_resize_hash) $(eco1_antenna_margin))
-eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_repair.tcl eco1_diodes.tcl eco.tcl eco_extract.tcl),$(eco1_antenna_hash))
+eco1_repair_hash := $(call digest,$(addprefix flow/scripts/,eco1_repair.tcl eco1_diodes.tcl eco.tcl eco_extract.tcl),$(eco1_antenna_hash))
+eco1_hash := $(call digest,$(addprefix flow/scripts/,eco1_slew.tcl eco_extract.tcl),$(eco1_repair_hash))
 eco1_logs := $(BUILD_DIR)/srch/logs/ihp-sg13g2/srch/eco1
 eco1_reports := $(BUILD_DIR)/srch/reports/ihp-sg13g2/srch/eco1
 eco1_objects := $(BUILD_DIR)/srch/objects/ihp-sg13g2/srch/eco1
 
 # Each step is a stage of its own, so that a change restarts the ECO from
 # the step that it touches.
-.PHONY: eco1 eco1-patch eco1-resize eco1-antenna
+.PHONY: eco1 eco1-patch eco1-resize eco1-antenna eco1-repair
 eco1-patch: $(stamps)/eco1-patch.$(eco1_patch_hash)
 $(stamps)/eco1-patch.$(eco1_patch_hash): $(stamps)/srch-eco.$(eco_hash) $(stamps)/eco1-synth.$(eco1_synth_hash)
 	rm -rf $(eco1_results) $(eco1_logs) $(eco1_reports) $(eco1_objects)
-	rm -f $(stamps)/eco1-resize.* $(stamps)/eco1-antenna.* $(stamps)/eco1.*
+	rm -f $(stamps)/eco1-resize.* $(stamps)/eco1-antenna.* $(stamps)/eco1-repair.* $(stamps)/eco1.*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco_results)/6_final.odb \
 	  SRCH_PATCHED_DB=$(eco1_synth_results)/1_synth.odb SRCH_ECO1_SETUP_MARGIN=$(eco1_setup_margin) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_patch.tcl) RUN_LOG_NAME_STEM=6_0_eco1 run
@@ -93,7 +94,7 @@ $(stamps)/eco1-patch.$(eco1_patch_hash): $(stamps)/srch-eco.$(eco_hash) $(stamps
 
 eco1-resize: $(stamps)/eco1-resize.$(eco1_resize_hash)
 $(stamps)/eco1-resize.$(eco1_resize_hash): $(stamps)/eco1-patch.$(eco1_patch_hash)
-	rm -f $(eco1_results)/6_0_eco1_sized.odb $(stamps)/eco1-antenna.* $(stamps)/eco1.*
+	rm -f $(eco1_results)/6_0_eco1_sized.odb $(stamps)/eco1-antenna.* $(stamps)/eco1-repair.* $(stamps)/eco1.*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1.odb SRCH_ECO1_SETUP_MARGIN=$(eco1_setup_margin) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_resize.tcl) RUN_LOG_NAME_STEM=6_0_eco1_resize run
 	$(call stamp,eco1-resize,$(eco1_resize_hash))
@@ -102,7 +103,7 @@ $(stamps)/eco1-resize.$(eco1_resize_hash): $(stamps)/eco1-patch.$(eco1_patch_has
 # out the wires of the nets that it repaired.
 eco1-antenna: $(stamps)/eco1-antenna.$(eco1_antenna_hash)
 $(stamps)/eco1-antenna.$(eco1_antenna_hash): $(stamps)/eco1-resize.$(eco1_resize_hash)
-	rm -f $(eco1_results)/6_0_eco1_diodes.odb $(stamps)/eco1.*
+	rm -f $(eco1_results)/6_0_eco1_diodes.odb $(stamps)/eco1-repair.* $(stamps)/eco1.*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1_sized.odb \
 	  SRCH_ECO1_ANTENNA_MARGIN=$(eco1_antenna_margin) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_antenna.tcl) RUN_LOG_NAME_STEM=6_0_eco1_antenna run
@@ -110,13 +111,28 @@ $(stamps)/eco1-antenna.$(eco1_antenna_hash): $(stamps)/eco1-resize.$(eco1_resize
 
 # The repair step runs the repair stage's script of release 1.0, unchanged,
 # under eco1_repair.tcl, which keeps any antenna repair of its own clear of
-# the diodes' names of release 1.0.
-eco1: $(stamps)/eco1.$(eco1_hash)
-$(stamps)/eco1.$(eco1_hash): $(stamps)/eco1-antenna.$(eco1_antenna_hash)
-	rm -f $(addprefix $(eco1_results)/,6_1_fill.odb 6_1_fill.sdc 6_final.*) \
-	  $(eco1_reports)/eco_route_drc.rpt $(eco1_reports)/6_* $(eco1_reports)/final_*
+# the diodes' names of release 1.0. Its result is kept under a name of its
+# own, since the slew step writes the variant's 6_1_fill.
+eco1-repair: $(stamps)/eco1-repair.$(eco1_repair_hash)
+$(stamps)/eco1-repair.$(eco1_repair_hash): $(stamps)/eco1-antenna.$(eco1_antenna_hash)
+	rm -f $(addprefix $(eco1_results)/,6_0_eco1_repaired.odb 6_0_eco1_repaired.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.*) \
+	  $(stamps)/eco1.*
 	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1_diodes.odb \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco1_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	mv $(eco1_results)/6_1_fill.odb $(eco1_results)/6_0_eco1_repaired.odb
+	mv $(eco1_results)/6_1_fill.sdc $(eco1_results)/6_0_eco1_repaired.sdc
+	rm -f $(eco1_results)/6_final.sdc
+	$(call stamp,eco1-repair,$(eco1_repair_hash))
+
+# The slew step buffers the new cells' nets that still break the slew
+# limit, and writes the variant's 6_1_fill, from which the flow's report
+# and stream steps finish the ECO as for the base run.
+eco1: $(stamps)/eco1.$(eco1_hash)
+$(stamps)/eco1.$(eco1_hash): $(stamps)/eco1-repair.$(eco1_repair_hash)
+	rm -f $(addprefix $(eco1_results)/,6_1_fill.odb 6_1_fill.sdc 6_final.*) \
+	  $(eco1_reports)/eco1_slew_drc.rpt $(eco1_reports)/6_* $(eco1_reports)/final_*
+	$(srch_flow) FLOW_VARIANT=eco1 SRCH_ROUTED_DB=$(eco1_results)/6_0_eco1_repaired.odb \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco1_slew.tcl) RUN_LOG_NAME_STEM=6_0_eco1_slew run
 	$(srch_flow) FLOW_VARIANT=eco1 do-6_report do-gds
 	$(call stamp,eco1,$(eco1_hash))
 
