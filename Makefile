@@ -205,6 +205,14 @@ check-floorplan-case: $(own_layout)
 	if SRCH_DB=$(own_checks)/rotated_macro.odb SRCH_CONFIG=flow/srch/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a rotated macro"; exit 1; fi
+	SRCH_DB=$(own_layout_db) SRCH_BAD_DB=$(own_checks)/top_metal_wire.odb \
+	  openroad -exit -no_init -no_splash tests/cases/top_metal_wire.tcl
+	SRCH_DB=$(own_checks)/top_metal_wire.odb SRCH_CONFIG=flow/srch/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(own_checks)/top_metal_wire.log; \
+	status=$$?; cat $(own_checks)/top_metal_wire.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL: signal net srch_case_top_metal is routed on TopMetal1$$' \
+	  $(own_checks)/top_metal_wire.log; then \
+	  echo "check_floorplan passed a signal net on TopMetal1"; exit 1; fi
 
 # per-unit cell table of the specification
 

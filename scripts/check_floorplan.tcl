@@ -280,18 +280,33 @@ foreach layer $supply_layers {
     fail "the power grid uses $layer"
   }
 }
+# signal wires, walked shape by shape
+set routed 0
+set signal_layers [dict create]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    if {$layer in {TopMetal1 TopMetal2}} {
-      fail "signal net [$net getName] is routed on $layer"
-      break
+  incr routed
+  set top ""
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set layer [$shape cget -layer]
+      if {$layer eq "NULL"} continue
+      dict incr signal_layers [$layer getName]
+      if {[$layer getName] in {TopMetal1 TopMetal2}} {
+        set top [$layer getName]
+      }
     }
   }
+  if {$top ne ""} {
+    fail "signal net [$net getName] is routed on $top"
+  }
 }
+puts "signal wires: $routed nets routed, shapes on [lsort [dict keys $signal_layers]]"
 
 if {$failures} {
   puts "check_floorplan: $failures failures"

@@ -156,9 +156,10 @@ reference's macros and clock cells to SG13G2 (`make check-map`), the
 per-unit cell table of the specification (`make check-unit-table`) and the
 hand-off views (`make check-lef`, `make check-handoff`, and the comparison
 of the models with flat timing in `make handoff`, with `make
-check-models-case`), each with a case that must fail. They judge release
-1.0 by default and release 1.1 with `own_release=1.1`. `patch` applies the
-ECO's patches.
+check-models-case`), each with a case that must fail, and the ECO's loop
+check, which stops the patch step on a combinational loop (`make
+check-loops-case`). They judge release 1.0 by default and release 1.1 with
+`own_release=1.1`. `patch` applies the ECO's patches.
 
 ## Test command
 
@@ -167,26 +168,29 @@ ECO's patches.
 This runs the model's self-test, `signoff run signoff/srch.toml --only
 lock,design,bench,coverage,mutants`, the same for release 1.1 on the
 patched copy (`signoff run signoff/srch_eco1.toml` after `make
-eco1-src`), the flow through global placement, `signoff run --early` on the
+eco1-src`), the loop check's failing case, the flow through global placement, `signoff run --early` on the
 placed SG13G2 database and on the synthesized sky130hd netlist, the
 floorplan check, the netlist check and the map check, each with its
 failing case. `.ci/run` installs what it uses and calls it.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, runs its
-repair stage, runs the functional ECO of release 1.1 on that database (which
-stops in the repair stage today, see Status), runs
+repair stage, runs the functional ECO of release 1.1 on that database, runs
 the sign-off command on all four levels (`srch`, `srch_sky130`,
 `srch_eco1`, `srch_sky130_eco1`), and then the project's own checks on both
 final databases, the hand-off views among them. Its four levels are
 targets of their own (`signoff-srch` and so on). A clean clone's `make -j2
 signoff` failed: the flow's own make ran its steps in parallel and read
 files that another step was still writing. The flow's make now runs with
-`-j1` under any `-j`, and `make -j2 signoff` was not tried again, so
-`make signoff` is the tested form. The sky130 references are synthesized only,
+`-j1` under any `-j`, and `make -j2 signoff` was not tried again. The sky130 references are synthesized only,
 so they are held to the function and logic checks, and the database that
 their synthesis step writes serves as their final database. `make place`,
 `make cts`, `make route`, `make final`, `make eco` and `make eco1` run the
-flow stage by stage into `build/`. A stage is redone when the content of
+flow stage by stage into `build/`. The ECO's steps are stages of their own
+too: `make eco1-patch` (the cones copied into release 1.0's routed
+database), `make eco1-resize` (sizing on extracted wires), `make
+eco1-antenna` (diodes), `make eco1-repair` (release 1.0's repair script,
+unchanged) and `make eco1` (the slew step, then the flow's report and
+stream steps). A stage is redone when the content of
 its inputs changes. `make picture` draws the final database of `make eco1`
 (release 1.1), with each unit in its own colour and a legend below the outline, into
 `build/picture/srch_routed.png`. Another database can be drawn with `make
