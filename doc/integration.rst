@@ -312,6 +312,270 @@ test controls left free, so that repair also sees the shift paths and the
 reset bypass. It removes only the setup check of the scan ports, because
 the 40 ns shift budget would be a false miss at the functional period.
 
+Release 1.1: the ECO eco1
+=========================
+
+Release 1.1 adds the read-only ``PREEMPTS`` register at 0x0038, a 32-bit
+count of the EV-DO rounds whose first pass reaches the array while a 1x
+task is in flight, cleared by ``rst_core_n``, and ``CAPABILITY`` reads
+version 2 (specification, section Preemption count; interface
+specification, Registers). Ports, pins, outline, supplies and constraints
+are those of release 1.0, so the chip's view of the block changes only in
+its timing inside. The figures here come from run U10 and its sign-off
+(``runs/u7-u10-eco1.rst``) against run R3, release 1.0 rebuilt.
+
+What changed
+------------
+
+The change is made as an ECO on release 1.0's routed database. The
+patched RTL adds 34 flip-flops: the dispatcher's round flag and its
+registered event, and the count in ``srch_regs``, whose read multiplexer
+takes word 14, with the decode of word 14 in ``srch_ahb``. The patched RTL
+is synthesized alone, and the fan-in cones of every new and changed
+register are copied from that netlist into the routed database: the new
+registers, the core's read-data hold ``cross_rdata``, and the AHB slave's
+registers behind the decode. The start cells that the copied cones no
+longer need are swept. The new flops are clocked from ungated ``clk_core``
+leaves with room under the fanout limit of eight, never from a gated
+branch or an SRAM's leaf, are scan flops, and are stitched into the
+nearest ``clk_core`` chains, which now hold 1,003 to 1,022 flops
+(release 1.0: 1,003 to 1,005). The new cells are sized on extracted wires,
+the nets that broke the antenna rule get 26 diodes, release 1.0's repair
+script repairs and routes the result, and one long net of the read
+multiplexer gets a buffer for its slew.
+
+As the frozen check of sign-off counts them against release 1.0's
+database: 1,214 cells added, 552 removed, none resized or moved, and 2,932
+nets rerouted, since the router also moved neighbouring wires. No start
+cell moved. Sign-off's netlist has 53,511 cells (release 1.0: 51,629) and
+a cell area of 1,090,396 um2 (1,081,880), at 62.3% of the core.
+
+Timing before and after
+-----------------------
+
+Worst slack of each check in each mode and corner, release 1.0 (run R3)
+against release 1.1 (run U10), both from sign-off with 5% derates,
+printed by ``scripts/slack_table.py`` from the two runs' reports. The
+corners are the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+fast (1.32 V, -40 C) libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - Corner
+     - Before (ns)
+     - After (ns)
+     - Change (ns)
+   * - setup
+     - func
+     - slow_1p08V_125C
+     - +0.521
+     - +0.252
+     - -0.269
+   * - hold
+     - func
+     - slow_1p08V_125C
+     - +0.219
+     - +0.234
+     - +0.015
+   * - recovery
+     - func
+     - slow_1p08V_125C
+     - +3.641
+     - +2.002
+     - -1.639
+   * - removal
+     - func
+     - slow_1p08V_125C
+     - +0.857
+     - +0.857
+     - +0.000
+   * - output_setup
+     - func
+     - slow_1p08V_125C
+     - +1.922
+     - +1.929
+     - +0.006
+   * - output_hold
+     - func
+     - slow_1p08V_125C
+     - +0.434
+     - +0.433
+     - -0.001
+   * - setup
+     - func
+     - typ_1p20V_25C
+     - +2.241
+     - +2.244
+     - +0.003
+   * - hold
+     - func
+     - typ_1p20V_25C
+     - +0.107
+     - +0.124
+     - +0.017
+   * - recovery
+     - func
+     - typ_1p20V_25C
+     - +5.427
+     - +4.473
+     - -0.954
+   * - removal
+     - func
+     - typ_1p20V_25C
+     - +0.502
+     - +0.502
+     - -0.000
+   * - output_setup
+     - func
+     - typ_1p20V_25C
+     - +3.118
+     - +3.123
+     - +0.004
+   * - output_hold
+     - func
+     - typ_1p20V_25C
+     - +0.251
+     - +0.251
+     - +0.000
+   * - setup
+     - func
+     - fast_1p32V_m40C
+     - +3.073
+     - +3.075
+     - +0.002
+   * - hold
+     - func
+     - fast_1p32V_m40C
+     - +0.031
+     - +0.043
+     - +0.012
+   * - recovery
+     - func
+     - fast_1p32V_m40C
+     - +6.438
+     - +5.901
+     - -0.537
+   * - removal
+     - func
+     - fast_1p32V_m40C
+     - +0.316
+     - +0.316
+     - -0.000
+   * - output_setup
+     - func
+     - fast_1p32V_m40C
+     - +3.795
+     - +3.798
+     - +0.003
+   * - output_hold
+     - func
+     - fast_1p32V_m40C
+     - +0.148
+     - +0.148
+     - +0.000
+   * - setup
+     - shift
+     - slow_1p08V_125C
+     - +6.053
+     - +6.055
+     - +0.002
+   * - hold
+     - shift
+     - slow_1p08V_125C
+     - +0.343
+     - +0.234
+     - -0.109
+   * - recovery
+     - shift
+     - slow_1p08V_125C
+     - +3.995
+     - +2.236
+     - -1.759
+   * - output_setup
+     - shift
+     - slow_1p08V_125C
+     - +27.350
+     - +27.355
+     - +0.005
+   * - output_hold
+     - shift
+     - slow_1p08V_125C
+     - +0.555
+     - +0.550
+     - -0.004
+   * - setup
+     - shift
+     - typ_1p20V_25C
+     - +6.980
+     - +6.981
+     - +0.001
+   * - hold
+     - shift
+     - typ_1p20V_25C
+     - +0.190
+     - +0.124
+     - -0.065
+   * - recovery
+     - shift
+     - typ_1p20V_25C
+     - +5.746
+     - +4.716
+     - -1.030
+   * - output_setup
+     - shift
+     - typ_1p20V_25C
+     - +28.197
+     - +28.214
+     - +0.017
+   * - output_hold
+     - shift
+     - typ_1p20V_25C
+     - +0.310
+     - +0.307
+     - -0.002
+   * - setup
+     - shift
+     - fast_1p32V_m40C
+     - +7.492
+     - +7.492
+     - +0.000
+   * - hold
+     - shift
+     - fast_1p32V_m40C
+     - +0.098
+     - +0.043
+     - -0.055
+   * - recovery
+     - shift
+     - fast_1p32V_m40C
+     - +6.758
+     - +6.153
+     - -0.605
+   * - output_setup
+     - shift
+     - fast_1p32V_m40C
+     - +28.669
+     - +28.678
+     - +0.009
+   * - output_hold
+     - shift
+     - fast_1p32V_m40C
+     - +0.169
+     - +0.168
+     - -0.001
+
+Setup at slow lost 0.269 ns: the worst path now runs from
+``u_regs/cmd_addr[7]`` through the new read multiplexer to
+``u_regs/cross_rdata[19]``. The worst hold, +0.043 ns at fast in both
+modes, is now the scan link into the new flop ``u_regs/preempts[0]``.
+The port registers' skew is 0.143 ns at slow (release 1.0: 0.157 ns), the
+clock-pin slew 78 ps at typical, and the SRAMs' early clock is given in
+the release record (``make check-clocks own_release=1.1``). Static IR drop
+is 0.514% and the workload's power 73.2 mW.
+
 Hand-off views
 ==============
 
@@ -324,8 +588,8 @@ views are written into a folder that ends in ``.partial``, which takes the
 final name only once every view is complete and has passed the script's
 own checks. Release 1.1 keeps release 1.0's ports, pins, outline and
 constraints, so the two sets of views differ only inside the block. The
-views of release 1.1 are not written yet, since its ECO has no final
-database (run U6).
+views of release 1.1 were written from the final database of run U10;
+the section "Release 1.1: the ECO eco1" gives what the ECO changed.
 
 .. list-table::
    :header-rows: 1

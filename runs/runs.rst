@@ -3,7 +3,8 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the sign-off figures of run B10, written by ``signoff
+``signoff.csv`` holds the sign-off figures of run B10 (rows ``srch``) and
+of run U10 (rows ``srch_eco1``, release 1.1), each written by ``signoff
 run --record``, against which later runs are compared. Timing is the
 func mode at the slow corner for setup and the fast corner for hold, with
 5% derates and the uncertainties. Placement figures use placement
@@ -219,3 +220,39 @@ parasitics and ideal clocks.
      - 18 antenna nets, not repaired
      - 1,155 cells added, 557 removed
      - u1-u6-eco1.rst
+   * - U7
+     - ``make eco1`` at commit 6546bed from U6's resized database; repair stage stopped with DRT-1231 after its antenna repair
+     - +0.120 (slow, repair stage's extraction, before routing)
+     - not read
+     - +0.022 (fast, before hold repair)
+     - not read
+     - 25 diodes inserted, then no access point on 13 diode pins
+     - 1,155 cells added, 557 removed
+     - u7-u10-eco1.rst
+   * - U8
+     - ``make eco1`` at commit 490bac2, antenna step of its own; final database; sign-off stopped after loops were found
+     - +0.111 (slow, repair stage's extraction)
+     - not read
+     - +0.032 (fast)
+     - not read
+     - 0 routing faults, 0 antenna nets
+     - 1,208 added, 556 removed, 2,915 nets rerouted (frozen check)
+     - u7-u10-eco1.rst
+   * - U9
+     - ``make eco1`` at commit b9cacab, loops fixed; repair stage left 2 slew pins at slow
+     - +0.203 (slow, repair stage's extraction)
+     - not read
+     - +0.042 (fast)
+     - not read
+     - 0 routing faults, 0 antenna nets
+     - 1,155 cells added, 553 removed
+     - u7-u10-eco1.rst
+   * - U10
+     - ``make eco1`` at commit e95d247, slew step; final database of release 1.1; SIGNOFF PASS
+     - +0.252 (func, slow, sign-off)
+     - 0
+     - +0.043 (fast, sign-off)
+     - 0 (detailed route)
+     - 0 (sign-off)
+     - 1,214 added, 552 removed, 2,932 nets rerouted; 1,090,396 placed
+     - u7-u10-eco1.rst
