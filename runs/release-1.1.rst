@@ -9,18 +9,21 @@ views and figures come from run U10 (``u7-u10-eco1.rst``): the ECO's
 stages built in the checkout's build folder at 8 threads, the patch,
 resize, antenna and repair steps at commit b9cacab (run U9) and the slew,
 report and stream steps at commit e95d247, on the start database of run
-R3 (release 1.0 rebuilt at commit 5c8ef20). The sign-off configuration and
-its record were committed with this record, at the commit that the README
-names as release 1.1. A tag (``v1.1``) is made on that commit at
-hand-off; the repository itself holds no tag.
+R3 (release 1.0 rebuilt at commit 5c8ef20). Release 1.1 is commit
+aee8977, which landed the sign-off configuration, its record and this
+record's first version; later commits add only the closing run's record
+to the documents. A tag (``v1.1``) is made on commit aee8977 at hand-off;
+the repository itself holds no tag.
 
-Not done yet: the issue asks for one clean ``make signoff`` in a clone
-beside the checkout. A clean clone's ``make -j2 signoff`` at commit
-490bac2 failed in the flow's own steps run in parallel (commit 0ca7e5d
-fixes that), and a clean clone of the release commit was not built
-again, since that takes over four hours. Until it is, release 1.1 stands
-on the checkout's build alone, whose stages were each rebuilt from their
-own inputs whenever those changed.
+Closing run: run U11 (``u11-clean-clone.rst``) made a clean clone of
+commit aee8977 beside the checkout and ran ``make signoff`` in it, with
+an empty build folder, in 4 h 39 min. It rebuilt release 1.0 and the ECO
+from the committed files and gave SIGNOFF PASS on ``srch`` and
+``srch_eco1`` (record 18 of 18 on each), PARTIAL with every function and
+logic check passed on both sky130 levels, and passed every own check on
+both databases. Every sign-off figure but the RTL simulation's run time
+equalled those of runs R3 and U10, so the figures below, taken from U10,
+are also those of the clean rebuild.
 
 Verdicts
 ========
@@ -46,6 +49,11 @@ Verdicts
    * - ``srch``, SG13G2 (release 1.0)
      - run R3 at commit 5c8ef20
      - SIGNOFF PASS, record 18 of 18
+   * - all four levels
+     - run U11: ``make signoff`` in a clean clone of commit aee8977
+     - ``srch`` SIGNOFF PASS, 30 passed; ``srch_eco1`` SIGNOFF PASS, 31
+       passed; ``srch_sky130`` and ``srch_sky130_eco1`` PARTIAL, 11 passed
+       each; own checks passed on both databases
 
 Release run
 ===========
@@ -112,4 +120,5 @@ What was not run
 
 The kit's extra DRC rules, metal density and the inside of the SRAM
 macros were not checked, as for release 1.0. The reference level was not
-routed. The clean clone's rebuild above was not run to its end.
+routed. ``--release`` was run on U10's build, not on U11's, whose
+figures equal U10's.

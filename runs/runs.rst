@@ -256,3 +256,12 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - 1,214 added, 552 removed, 2,932 nets rerouted; 1,090,396 placed
      - u7-u10-eco1.rst
+   * - U11
+     - ``make signoff`` in a clean clone of commit aee8977; both releases rebuilt and signed off; closing run of release 1.1
+     - +0.252 (func, slow, sign-off; release 1.0 +0.521)
+     - 0
+     - +0.043 (fast, sign-off; release 1.0 +0.031)
+     - 0 (detailed route)
+     - 0 (sign-off)
+     - figures equal to U10 and R3
+     - u11-clean-clone.rst

@@ -25,7 +25,9 @@ built in the checkout's build folder at 8 threads at commits b9cacab
 stream steps), on the release 1.0 database of run R3, and signed off with
 `signoff run signoff/srch_eco1.toml --record` at commit e95d247, unless
 another run is named. The own checks are those of `make -k own-checks
-own_release=1.1` on the same build.
+own_release=1.1` on the same build. Run U11 (`runs/u11-clean-clone.rst`),
+`make signoff` in a clean clone of the release commit aee8977, gave every
+sign-off figure of this table again, equal to U10's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -98,28 +100,26 @@ an unrouted netlist. Release 1.0 stays buildable from this checkout: `make
 eco` rebuilds its database from `rtl/` and `tb/`, which are its released
 sources, and `make handoff-1.0` writes its views.
 
-Release 1.1 is signed off on the checkout's build: run U10 gave SIGNOFF
-PASS with every check of `signoff run signoff/srch_eco1.toml`, frozen and
-the ECO's goals among them, and its figures are recorded in
-`runs/signoff.csv`. `signoff run signoff/srch_eco1.toml --release` on the
-same build gave SIGNOFF PASS with 31 checks passed, record 18 of 18,
-and nothing held open. The sky130 reference
-synthesized from the patched RTL passed every function and logic check
-(`srch_sky130_eco1`, PARTIAL with 11 passed, as for release 1.0). The own
-checks with `own_release=1.1` all passed on the same build, the scan
-shift through the new chain lengths and the SRAMs' early clock among
-them. `make handoff`
-wrote release 1.1's views from U10's database. The release is named by the
-commit that lands this status with the sign-off record, and a tag (`v1.1`)
-is made on it at hand-off (`runs/release-1.1.rst`). No input of the ECO's
-stages changed after commit e95d247.
-
-Open for release 1.1: the issue asks for one clean `make signoff` in a
-clone beside the checkout. A clean clone's `make -j2 signoff` failed in
-the flow's own steps run in parallel (fixed since, see the test command
-section), and the full rebuild, over four hours, was not run again, so
-release 1.1 stands on the checkout's build, whose stages are each rebuilt
-whenever the content of their inputs changes. `signoff/pending` is empty.
+Release 1.1 is commit aee8977, and a tag (`v1.1`) is made on that commit
+at hand-off (`runs/release-1.1.rst`). Later commits add only the record
+of its closing run to the documents. Release 1.1 is signed off: run U11
+(`runs/u11-clean-clone.rst`) ran `make signoff` in a clean clone of
+commit aee8977 beside the checkout, with an empty build folder, and it
+rebuilt release 1.0 and the ECO from the committed files and gave SIGNOFF
+PASS on `srch` and on `srch_eco1` (record 18 of 18 on each, frozen and the
+ECO's goals passed). The sky130 reference synthesized from each release's
+RTL passed every function and logic check (`srch_sky130` and
+`srch_sky130_eco1`, PARTIAL with 11 passed, since the reference is not
+laid out). Every own check passed on both databases, the scan shift
+through the new chain lengths and the SRAMs' early clock among them, and
+`make handoff` and `make handoff-1.0` wrote and compared both releases'
+views. Every sign-off figure of U11 but the RTL simulation's run time
+equals those of runs U10 and R3, so the tables above, which name U10 and
+B10, hold for the clean rebuild too. Run U10's build gave SIGNOFF PASS
+with `signoff run signoff/srch_eco1.toml --record`, whose figures are in
+`runs/signoff.csv`, and with `--release` (31 passed, record 18 of 18,
+nothing held open). `signoff/pending` is empty, and nothing of release 1.1
+stays open.
 
 The RTL was frozen at commit 1e139e2 with `LANES` = 24. Two RTL changes
 followed in release 1.0, each for a reason named in its commit: the
@@ -228,7 +228,9 @@ final databases, the hand-off views among them. Its four levels are
 targets of their own (`signoff-srch` and so on). A clean clone's `make -j2
 signoff` failed: the flow's own make ran its steps in parallel and read
 files that another step was still writing. The flow's make now runs with
-`-j1` under any `-j`, and `make -j2 signoff` was not tried again. The sky130 references are synthesized only,
+`-j1` under any `-j`, and `make -j2 signoff` was not tried again. Serial
+`make signoff` from a clean clone took 4 h 39 min at the pinned 8 threads
+(run U11). The sky130 references are synthesized only,
 so they are held to the function and logic checks, and the database that
 their synthesis step writes serves as their final database. `make place`,
 `make cts`, `make route`, `make final`, `make eco` and `make eco1` run the
