@@ -114,6 +114,111 @@ PILOTS_DO = [
 ]
 
 
+# preemption scenarios: EV-DO batches against a paced 1x task held short of its last pass
+PACED_ENTRY = 19
+SINGLE_BATCH = (26,)
+LONG_BATCH = (3, 4, 26)
+BOUNDARY, HELD, LATE = 0, 1, 2
+# kind, 1x entry pushed, batch, EV-DO final sample relative to the 1x one, first burst
+SCENARIOS = [
+    (BOUNDARY, PACED_ENTRY, SINGLE_BATCH, 0, 2),
+    (BOUNDARY, PACED_ENTRY, SINGLE_BATCH, -1, 3),
+    (BOUNDARY, PACED_ENTRY, SINGLE_BATCH, 1, 4),
+    (BOUNDARY, PACED_ENTRY, SINGLE_BATCH, -300, 5),
+    (HELD, PACED_ENTRY, LONG_BATCH, 0, 6),
+    (LATE, PACED_ENTRY, LONG_BATCH, 0, 9),
+]
+FIRST_HOLD_1X = 7168
+HOLD_STEP_1X = 1024
+FEED_AT = 300
+PUSH_AFTER = 100
+ADMITS = ((10, 30), (200, 250), (10, 250))
+
+
+def scenario_run(lanes, kind, x1, t0, batch, b0, hold_1x, hold_do, times, admits, shift, prefill, until=None):
+    """One variant of a scenario in the model; times are the releases of the final samples."""
+    limit_1x = m.pass_limit(x1, t0, x1.rounds - 1, m.segments(x1.window, lanes) - 1, lanes)
+    limits = [m.round_limit(batch, b0, r, lanes) for r in range(max(task.rounds for task in batch))]
+    stream_1x = m.Stream(hold_1x)
+    if kind != LATE:
+        stream_1x.feed(FEED_AT + shift, limit_1x - 1, 2)
+    stream_do = m.Stream(hold_do).feed(FEED_AT + shift, limits[0] - 1)
+    release_1x, release_do = times
+    if release_do is not None:
+        stream_do.feed(release_do + shift, limits[-1])
+    if release_1x is not None:
+        stream_1x.feed(release_1x + shift, limit_1x)
+    batch_admit, x1_admit = admits
+    if kind == LATE:
+        # pushed after the EV-DO release and admitted 20 to 300 cycles later
+        late = 20 if x1_admit < 100 else 300
+        x1_admit = release_do + PUSH_AFTER + late if release_do is not None else 1 << 30
+    dispatcher = m.Dispatcher(lanes, x1, t0, x1_admit, batch, b0, batch_admit, 0, prefill)
+    return dispatcher.run(stream_1x, stream_do, 0, 1 << 20, until), limit_1x, limits
+
+
+def settled(state, cycle):
+    """The probe stops once nothing can move before the final samples."""
+    if cycle < 2 * FEED_AT:
+        return False
+    if state.x1_admit is not None and state.x1_admit < cycle:
+        return state.descriptor == ("x1", len(state.x1_limits) - 1) and state.idle() and \
+            cycle > state.x1_admit + 2 * (state.x1_limits[-1] - state.x1_limits[0]) + 2 * FEED_AT
+    return cycle > 20000
+
+
+def round_up(value, step=100):
+    return -(-value // step) * step
+
+
+def preempt_scenarios(lanes):
+    rows = []
+    for index, (kind, x1_entry, batch_entries, delta, burst) in enumerate(SCENARIOS):
+        x1 = m.Task(X1, *DIRECTED[x1_entry][:5])
+        batch = [m.Task(DO, *DIRECTED[entry][:5]) for entry in batch_entries]
+        hold_1x = FIRST_HOLD_1X + HOLD_STEP_1X * index
+        hold_do = 2 * (m.HALF_SLOT * burst + m.BURST_OFFSET) - 64
+        t0, paced = m.start_1x(x1, hold_1x, lanes)
+        b0 = m.first_burst(hold_do)
+        assert paced and b0 == burst
+        variants = [(admits, shift, prefill) for admits in ADMITS for shift in (0, 3) for prefill in (1, 24)]
+
+        # settle: every pass but the 1x task's last has run, which waits in the descriptor
+        settle = 0
+        for admits, shift, prefill in variants:
+            probe, limit_1x, limits = scenario_run(lanes, kind, x1, t0, batch, b0, hold_1x, hold_do, (None, None),
+                                                    admits, shift, prefill, settled)
+            if kind == LATE:
+                ready = max(m.Stream(hold_do).feed(FEED_AT + shift, limits[0] - 1).reached(limits[0] - 1), 0)
+                settle = max(settle, ready + 200)
+                continue
+            last = len(probe.x1_limits) - 1
+            assert probe.descriptor == ("x1", last) and probe.idle() and not probe.loads
+            settle = max(settle, FEED_AT + shift + 2 * (limit_1x - hold_1x), probe.last_busy)
+        settle = round_up(settle + 300)
+
+        # final samples, and for the long batch the release of the 1x task after its rounds
+        if kind == BOUNDARY:
+            times = (settle + max(0, -delta), settle + max(0, delta))
+            settle2 = 0
+        else:
+            rounds_ready = m.Stream(limits[0] - 1).feed(0, limits[-1]).reached(limits[-1])
+            settle2 = round_up(rounds_ready + 3000)
+            times = (settle + settle2, settle)
+        counts = set()
+        for admits, shift, prefill in variants:
+            run, _, _ = scenario_run(lanes, kind, x1, t0, batch, b0, hold_1x, hold_do, times, admits, shift,
+                                     prefill, lambda state, cycle: cycle > max(times) and state.done())
+            assert run.done(), (lanes, index)
+            counts.add(run.count)
+        assert len(counts) == 1, (lanes, index, counts)
+        entries = list(batch_entries) + [0xFF] * (3 - len(batch_entries))
+        rows.append(f"{lanes:02x}{kind:02x}{x1_entry:02x}{entries[0]:02x}{entries[1]:02x}{entries[2]:02x}"
+                    f"{hold_1x:04x}{hold_do:04x}{limit_1x:04x}{limits[0]:04x}{limits[-1]:04x}"
+                    f"{settle:04x}{delta & 0xFFFF:04x}{settle2:04x}{PUSH_AFTER:04x}{counts.pop():02x}")
+    return rows
+
+
 def write_lines(name, lines):
     path = os.path.join(CASES, name)
     with open(path, "w") as handle:
@@ -183,7 +288,12 @@ def main():
                     f"{lanes:02x}{task.window_start & 0xFFFF:04x}{task.window:04x}{task.coherent:04x}"
                     f"{task.rounds:02x}{int(write_time):04x}{t0:04x}{int(paced):02x}")
     write_lines("start_rules.hex", rule_lines)
-    print(f"{len(configs)} configurations, {len(expect_lines)} expected peaks, {len(rule_lines)} start rules")
+
+    # preemption scenarios
+    scenario_lines = [row for lanes in (24, 32, 40) for row in preempt_scenarios(lanes)]
+    write_lines("preempts.hex", scenario_lines)
+    print(f"{len(configs)} configurations, {len(expect_lines)} expected peaks, {len(rule_lines)} start rules, "
+          f"{len(scenario_lines)} preemption scenarios")
 
 
 if __name__ == "__main__":

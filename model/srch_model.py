@@ -251,6 +251,169 @@ def paced_rate(task, lanes):
     return nseg * task.coherent / (96 * task.coherent)
 
 
+# preemption count
+
+COUNT_MODULUS = 2 ** 32
+PREFILL_CYCLES = 24
+
+
+def ready_limit(high):
+    """Write time from which every word holding a sample below high is complete."""
+    return 4 * (-(-high // 4))
+
+
+def pass_limit(task, t0, round_index, segment, lanes):
+    begin = round_starts(task, t0)[round_index]
+    return ready_limit(pass_high(task, begin, segment, lanes))
+
+
+def round_limit(batch, b0, round_index, lanes):
+    begin = HALF_SLOT * (b0 + round_index) + BURST_OFFSET
+    return ready_limit(max(round_high(task, begin, lanes) for task in batch if round_index < task.rounds))
+
+
+class Stream:
+    """Write time W of one system by cycle, from holds and feeds of one sample every period cycles."""
+
+    def __init__(self, value):
+        self.steps = [(0, value, value, 1)]
+
+    def feed(self, at, target, period=1):
+        self.steps.append((at, self.value(at), target, period))
+        return self
+
+    def value(self, cycle):
+        for at, start, target, period in reversed(self.steps):
+            if cycle >= at:
+                if target <= start:
+                    return start
+                return min(target, start + (cycle - at + period - 1) // period)
+        return self.steps[0][1]
+
+    def reached(self, target):
+        """First cycle in which W is at least target, or None."""
+        for k, (at, start, last, period) in enumerate(self.steps):
+            end = self.steps[k + 1][0] if k + 1 < len(self.steps) else None
+            if start >= target:
+                return at
+            if last >= target:
+                cycle = at + (target - start - 1) * period + 1
+                if end is None or cycle < end:
+                    return cycle
+        return None
+
+
+class Dispatcher:
+    """Hand-over of one 1x task's passes and one EV-DO batch's rounds to the array, a cycle at a time.
+
+    W values are those in force during the cycle, and a task is in flight from its admit cycle.
+    """
+
+    def __init__(self, lanes, x1=None, t0=0, x1_admit=0, batch=(), b0=0, batch_admit=0, count=0,
+                 prefill=PREFILL_CYCLES):
+        self.lanes = lanes
+        self.count = count
+        self.prefill = prefill
+        self.x1_limits = []
+        self.x1_coherent = 0
+        if x1 is not None:
+            self.x1_coherent = x1.coherent
+            for r in range(x1.rounds):
+                for s in range(segments(x1.window, lanes)):
+                    self.x1_limits.append(pass_limit(x1, t0, r, s, lanes))
+        self.x1_admit = x1_admit if x1 is not None else None
+        self.x1_next = 0
+        self.x1_last_accepted = None
+        self.rounds = []
+        if batch:
+            for r in range(max(task.rounds for task in batch)):
+                passes = sum(segments(task.window, lanes) for task in batch if r < task.rounds)
+                self.rounds.append((round_limit(batch, b0, r, lanes), passes))
+        self.batch_admit = batch_admit
+        self.round = 0
+        self.round_loaded = 0
+        self.descriptor = None
+        self.pending = None
+        self.running_end = None
+        self.loads = []
+        self.history = []
+        self.last_busy = 0
+
+    def x1_in_flight(self, cycle):
+        if self.x1_admit is None or cycle < self.x1_admit:
+            return False
+        return self.x1_last_accepted is None or cycle <= self.x1_last_accepted
+
+    def idle(self):
+        return self.pending is None and self.running_end is None
+
+    def done(self):
+        return self.round >= len(self.rounds) and self.x1_next >= len(self.x1_limits) and \
+            self.descriptor is None and self.idle()
+
+    def step(self, cycle, w_1x, w_do):
+        self.history.append(self.count)
+
+        # array: the running pass ends, the accepted one starts
+        if self.running_end is not None and cycle >= self.running_end:
+            self.running_end = None
+        if self.pending is not None and self.running_end is None and cycle >= self.pending[1]:
+            self.running_end = self.pending[1] + self.pending[0]
+            self.pending = None
+        if not self.idle():
+            self.last_busy = cycle
+
+        # the array takes a full descriptor whose pass has its data
+        accepted = False
+        if self.descriptor is not None and self.pending is None:
+            kind, index = self.descriptor
+            if kind == "do" or w_1x >= self.x1_limits[index]:
+                cycles = 96 if kind == "do" else self.x1_coherent
+                start = cycle + 1 + self.prefill
+                if self.running_end is not None:
+                    start = max(self.running_end, start)
+                self.pending = (cycles, start)
+                if kind == "x1" and index == len(self.x1_limits) - 1:
+                    self.x1_last_accepted = cycle
+                self.descriptor = None
+                accepted = True
+        if accepted:
+            return
+
+        # the descriptor loads when empty or holding a 1x pass that waits for its samples
+        waiting = self.descriptor is not None and self.descriptor[0] == "x1" and \
+            w_1x < self.x1_limits[self.descriptor[1]]
+        if self.descriptor is not None and not waiting:
+            return
+        if self.round < len(self.rounds) and cycle >= self.batch_admit and w_do >= self.rounds[self.round][0]:
+            if waiting:
+                self.x1_next = self.descriptor[1]
+            if self.round_loaded == 0:
+                counted = self.x1_in_flight(cycle)
+                self.loads.append((cycle, self.round, counted))
+                if counted:
+                    self.count = (self.count + 1) % COUNT_MODULUS
+            self.descriptor = ("do", self.round)
+            self.round_loaded += 1
+            if self.round_loaded == self.rounds[self.round][1]:
+                self.round += 1
+                self.round_loaded = 0
+        elif self.descriptor is None and self.x1_in_flight(cycle) and self.x1_next < len(self.x1_limits):
+            self.descriptor = ("x1", self.x1_next)
+            self.x1_next += 1
+
+    def run(self, stream_1x, stream_do, first, last, until=None):
+        for cycle in range(first, last):
+            self.step(cycle, stream_1x.value(cycle), stream_do.value(cycle))
+            if until is not None and until(self, cycle):
+                break
+        return self
+
+    def read(self, cycle):
+        """PREEMPTS as a read sees it when the core takes the read data in this cycle."""
+        return self.history[cycle] if cycle < len(self.history) else self.count
+
+
 # stimulus
 
 def make_stream(system, pilots, seed, length=PN_PERIOD, noise=1.6, zero_span=None):

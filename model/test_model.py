@@ -141,5 +141,81 @@ class CycleRules(unittest.TestCase):
         self.assertEqual(low, 311 | (0x300 << 16))
 
 
+
+class PreemptCount(unittest.TestCase):
+    # one-segment 1x task of two passes at t0 = 0: its passes need W 124 and 220
+    X1 = m.Task(0, 0, 0, 24, 48, 2)
+    # an EV-DO round of burst 0 needs W 1,148, and with the two-segment task 1,164, then 3,212
+    DO = m.Task(1, 0, 0, 24, 96, 1)
+    DO_TWO = m.Task(1, 5, -8, 40, 96, 2)
+
+    def run_case(self, x1_feed, do_feed, x1_admit=0, batch=None, count=0, cycles=1200):
+        batch = batch or [self.DO]
+        limit = m.round_limit(batch, 0, 0, 24)
+        dispatcher = m.Dispatcher(24, self.X1, 0, x1_admit, batch, 0, 0, count)
+        stream_1x = m.Stream(219).feed(x1_feed, 220)
+        stream_do = m.Stream(limit - 1).feed(do_feed, limit)
+        return dispatcher.run(stream_1x, stream_do, 0, cycles)
+
+    def test_limits(self):
+        self.assertEqual(m.pass_limit(self.X1, 0, 0, 0, 24), 124)
+        self.assertEqual(m.pass_limit(self.X1, 0, 1, 0, 24), 220)
+        self.assertEqual(m.round_limit([self.DO], 0, 0, 24), 1148)
+        self.assertEqual(m.round_limit([self.DO, self.DO_TWO], 0, 0, 24), 1164)
+        self.assertEqual(m.round_limit([self.DO, self.DO_TWO], 0, 1, 24), 3212)
+
+    def test_stream(self):
+        stream = m.Stream(10).feed(5, 14, 2)
+        self.assertEqual([stream.value(c) for c in range(3, 16)], [10, 10, 10, 11, 11, 12, 12, 13, 13, 14, 14, 14, 14])
+        self.assertEqual(stream.reached(12), 8)
+        self.assertEqual(stream.reached(10), 0)
+        self.assertIsNone(stream.reached(15))
+
+    def test_boundary_at_last_pass(self):
+        # both final samples at one edge: the array takes the 1x last pass, the round loads a cycle later
+        dispatcher = self.run_case(400, 400)
+        self.assertEqual(dispatcher.x1_last_accepted, 401)
+        self.assertEqual(dispatcher.loads, [(402, 0, False)])
+        self.assertEqual(dispatcher.count, 0)
+
+    def test_displaces_waiting_last_pass(self):
+        dispatcher = self.run_case(400, 399)
+        self.assertEqual(dispatcher.loads, [(400, 0, True)])
+        self.assertEqual(dispatcher.count, 1)
+        self.assertGreater(dispatcher.x1_last_accepted, 401)
+
+    def test_after_last_pass(self):
+        dispatcher = self.run_case(400, 401)
+        self.assertEqual(dispatcher.loads, [(402, 0, False)])
+        self.assertEqual(dispatcher.count, 0)
+
+    def test_no_task_in_flight(self):
+        # the round loads in cycle 301 and the 1x task comes in flight during the round or at its edge
+        for admit, counted in ((303, 0), (302, 0), (301, 1)):
+            dispatcher = self.run_case(1000, 300, x1_admit=admit)
+            self.assertEqual(dispatcher.loads[0][0], 301)
+            self.assertEqual(dispatcher.count, counted)
+
+    def test_several_tasks_count_once(self):
+        dispatcher = self.run_case(1000, 300, batch=[self.DO, self.DO_TWO, self.DO])
+        self.assertEqual(dispatcher.count, 1)
+        self.assertEqual(len(dispatcher.loads), 1)
+
+    def test_rounds_judged_alone(self):
+        batch = [self.DO, self.DO_TWO]
+        stream_do = m.Stream(1163).feed(300, 3212)
+        held = m.Dispatcher(24, self.X1, 0, 0, batch, 0, 0).run(m.Stream(219).feed(5000, 220), stream_do, 0, 6000)
+        self.assertEqual([counted for _, _, counted in held.loads], [True, True])
+        self.assertEqual(held.count, 2)
+        released = m.Dispatcher(24, self.X1, 0, 0, batch, 0, 0).run(m.Stream(219).feed(800, 220), stream_do, 0, 6000)
+        self.assertEqual([counted for _, _, counted in released.loads], [True, False])
+
+    def test_read_and_wrap(self):
+        dispatcher = self.run_case(1000, 300, count=m.COUNT_MODULUS - 1)
+        self.assertEqual(dispatcher.read(301), m.COUNT_MODULUS - 1)
+        self.assertEqual(dispatcher.read(302), 0)
+        self.assertEqual(dispatcher.count, 0)
+
+
 if __name__ == "__main__":
     unittest.main()
