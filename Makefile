@@ -20,7 +20,7 @@ digest = $(firstword $(shell (echo '$(2)'; cat $(sort $(1)) /dev/null) | sha1sum
 stamp = mkdir -p $(stamps) && rm -f $(stamps)/$(1).* && touch $(stamps)/$(1).$(2)
 
 .PHONY: all platform synth synth-sky130 floorplan place cts route final eco handoff clean
-all: place synth-sky130 eco1-src
+all: place synth-sky130
 
 # platform
 
@@ -108,33 +108,30 @@ $(stamps)/srch-eco.$(eco_hash): $(stamps)/srch-final.$(final_hash)
 	$(srch_flow) FLOW_VARIANT=eco do-6_report do-gds
 	$(call stamp,srch-eco,$(eco_hash))
 
-# hand-off views of release 1.0
+# hand-off views
 # The views are written from the ECO stage's final database. The script
 # fills a folder of its own and gives it its final name only once every view
-# is complete and checked. make handoff writes those of release 1.1
-# (mk/eco1.mk).
+# is complete and checked.
 
 handoff_scripts := $(addprefix flow/scripts/,handoff_views.tcl handoff_timing.tcl handoff_ports.tcl handoff_model.tcl \
   handoff_derate.tcl handoff_clock.tcl) $(addprefix flow/constraints/,srch_func.sdc srch_shift.sdc srch_common.sdc)
 handoff_hash := $(call digest,$(handoff_scripts),$(eco_hash))
 
-.PHONY: handoff-1.0
-handoff-1.0: $(stamps)/srch-handoff.$(handoff_hash)
+handoff: $(stamps)/srch-handoff.$(handoff_hash)
 $(stamps)/srch-handoff.$(handoff_hash): $(stamps)/srch-eco.$(eco_hash)
-	$(srch_flow) FLOW_VARIANT=eco SRCH_HANDOFF_DIR=$(BUILD_DIR)/handoff-1.0 \
+	$(srch_flow) FLOW_VARIANT=eco SRCH_HANDOFF_DIR=$(BUILD_DIR)/handoff \
 	  RUN_SCRIPT=$(abspath flow/scripts/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff run
 	$(call stamp,srch-handoff,$(handoff_hash))
 
 # layout picture
-# The picture is of release 1.1, the final database of eco1. A database
-# named on the command line is drawn as it is, without building the ECO
-# first.
+# The picture is of the ECO stage's final database. A database named on the
+# command line is drawn as it is, without building the flow first.
 
-picture_db = $(eco1_results)/6_final.odb
+picture_db = $(eco_results)/6_final.odb
 picture_dir := $(BUILD_DIR)/picture
 
 .PHONY: picture
-picture: $(if $(filter command line,$(origin picture_db)),,eco1)
+picture: $(if $(filter command line,$(origin picture_db)),,eco)
 	mkdir -p $(picture_dir)
 	SRCH_DB=$(picture_db) SRCH_BOXES=$(picture_dir)/srch_routed.boxes \
 	  openroad -exit -no_init -no_splash scripts/layout_boxes.tcl
@@ -155,20 +152,7 @@ $(stamps)/srch_sky130-synth.$(sky130_hash):
 	$(call stamp,srch_sky130-synth,$(sky130_hash))
 
 # checks
-# The own checks judge release 1.0 unless own_release=1.1 is given, which
-# points them at the ECO's netlists, database and views (mk/eco1.mk).
 
-own_release ?= 1.0
-ifeq ($(own_release),1.1)
-own_checks := $(BUILD_DIR)/own-checks-1.1
-own_synth := eco1-synth
-own_synth_netlist = $(eco1_synth_results)/1_2_yosys.v
-own_sky130 := eco1-synth-sky130
-own_sky130_netlist = $(eco1_sky130_results)/1_2_yosys.v
-own_layout := eco1
-own_layout_db = $(eco1_results)/6_final.odb
-own_variant := eco1
-else
 own_checks := $(BUILD_DIR)/own-checks
 own_synth := synth
 own_synth_netlist = $(srch_results)/1_2_yosys.v
@@ -177,7 +161,6 @@ own_sky130_netlist = $(sky130_results)/1_2_yosys.v
 own_layout := place
 own_layout_db = $(BUILD_DIR)/srch/placed.odb
 own_variant := eco
-endif
 
 .PHONY: check-netlists check-netlists-case
 check-netlists: $(own_synth) $(own_sky130)
@@ -256,8 +239,7 @@ unit-table-case: synth
 
 clean:
 	rm -rf $(BUILD_DIR)/srch $(BUILD_DIR)/srch_sky130 $(BUILD_DIR)/platform $(BUILD_DIR)/handoff \
-	  $(BUILD_DIR)/handoff.partial $(BUILD_DIR)/handoff-1.0 $(BUILD_DIR)/handoff-1.0.partial $(BUILD_DIR)/eco1 $(stamps)
+	  $(BUILD_DIR)/handoff.partial $(stamps)
 
 include mk/checks.mk
 include mk/own_checks.mk
-include mk/eco1.mk

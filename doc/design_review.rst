@@ -212,7 +212,7 @@ and their fixes are below. The ECO's sign-off configuration is
        release 1.0 database, and the SRAM clock and port skew are measured
        again on the ECO database.
      - the trial run's record, ``goals`` and ``clocks`` of ``srch_eco1``,
-       ``make check-clocks own_release=1.1``
+       ``make check-clocks`` at commit aee8977
    * - E4
      - Most of the dispatcher's flops are the EV-DO task bank behind a clock
        gate that opens only at admission. A counter flag hung on that

@@ -573,23 +573,22 @@ Setup at slow lost 0.269 ns: the worst path now runs from
 modes, is now the scan link into the new flop ``u_regs/preempts[0]``.
 The port registers' skew is 0.143 ns at slow (release 1.0: 0.157 ns), the
 clock-pin slew 78 ps at typical, and the SRAMs' early clock is given in
-the release record (``make check-clocks own_release=1.1``). Static IR drop
+the release record (``make check-clocks`` at commit aee8977). Static IR drop
 is 0.514% and the workload's power 73.2 mW.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of release 1.1 below into
-``build/handoff`` from the final database of the functional ECO ``eco1``
-(``make eco1``). ``make handoff-1.0`` writes those of release 1.0 into
-``build/handoff-1.0`` from the final database of the repair stage (``make
-eco``), which the same checkout rebuilds. Both use the same scripts. The
-views are written into a folder that ends in ``.partial``, which takes the
-final name only once every view is complete and has passed the script's
-own checks. Release 1.1 keeps release 1.0's ports, pins, outline and
-constraints, so the two sets of views differ only inside the block. The
-views of release 1.1 were written from the final database of run U10;
-the section "Release 1.1: the ECO eco1" gives what the ECO changed.
+``make handoff`` writes the views below into ``build/handoff`` from the
+final database of the repair stage (``make eco``). The views are written
+into a folder that ends in ``.partial``, which takes the final name only
+once every view is complete and has passed the script's own checks. The
+views of release 1.0 and 1.1 are written by ``make handoff`` in a
+checkout of their commits (README, section Status), where release 1.1
+writes them from the database of its ECO. Release 1.1 keeps release
+1.0's ports, pins, outline and constraints, so the two sets of views
+differ only inside the block. The section "Release 1.1: the ECO eco1"
+gives what that ECO changed.
 
 .. list-table::
    :header-rows: 1

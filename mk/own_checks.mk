@@ -67,15 +67,9 @@ check-map-case: $(own_sky130)
 	  echo "check_map passed clock gates that the map does not name"; exit 1; fi
 
 # hand-off views
-ifeq ($(own_release),1.1)
 own_handoff := handoff
 handoff_views := $(BUILD_DIR)/handoff
-signoff_run := $(BUILD_DIR)/signoff/srch_eco1
-else
-own_handoff := handoff-1.0
-handoff_views := $(BUILD_DIR)/handoff-1.0
 signoff_run := $(BUILD_DIR)/signoff/srch
-endif
 PYTHON_EXE ?= python3
 
 .PHONY: check-lef check-lef-case check-handoff check-handoff-case check-models-case

@@ -95,7 +95,6 @@ defines = { SRCH_LANES = "40" }
 plusargs = ["+test=smoke"]
 
 [power]
-workload = "test=workload"
 # The chip joins the TopMetal1 straps from TopMetal2 at points not known yet.
 # Each strap is fed only at its two ends, as a ring at the north and south
 # edges would feed it, which gives more drop than any TopMetal2 strap that

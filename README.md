@@ -9,15 +9,23 @@ sorter reports the strongest peaks of each search task to finger management
 on a 64-bit valid/ready link. Software controls it over a 32-bit AHB-Lite
 port on the 50 MHz fabric clock. The block also carries the decoder's 96-bit
 soft-symbol bus through exactly two register stages. A sky130hd netlist of
-the same RTL is synthesized as the reference. Release 1.1 adds the
+the same RTL is synthesized as the reference. Release 1.1 added the
 read-only `PREEMPTS` register, which counts the EV-DO rounds that interrupt
 a 1x search, as a functional ECO on the routed database of release 1.0.
+Release 2.0, the next tapeout, carries that function in its sources and
+is laid out anew to draw at most 62.0 mW at the sustained workload
+(specification, section Release 2.0).
 
 <img src="runs/u10_routed.png" alt="routed layout of release 1.1 (run U10), each unit in its own colour" width="480">
 
 ## Targets and results
 
-### Release 1.1 (current)
+Release 2.0 is in work and has no figures of its own yet. The sources
+now hold release 1.1's function, and the table gives release 1.1, the
+last release signed off, with the power goal of release 2.0 added.
+Release 1.0's figures are in its release record (`runs/release-1.0.rst`).
+
+### Release 1.1
 
 Every figure comes from run U10 (`runs/u7-u10-eco1.rst`): the ECO's stages
 built in the checkout's build folder at 8 threads at commits b9cacab
@@ -25,7 +33,7 @@ built in the checkout's build folder at 8 threads at commits b9cacab
 stream steps), on the release 1.0 database of run R3, and signed off with
 `signoff run signoff/srch_eco1.toml --record` at commit e95d247, unless
 another run is named. The own checks are those of `make -k own-checks
-own_release=1.1` on the same build. Run U11 (`runs/u11-clean-clone.rst`),
+own_release=1.1` on the same build, at commit aee8977. Run U11 (`runs/u11-clean-clone.rst`),
 `make signoff` in a clean clone of the release commit aee8977, gave every
 sign-off figure of this table again, equal to U10's.
 
@@ -36,7 +44,7 @@ sign-off figure of this table again, equal to U10's.
 | Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | U10 |
 | Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | U10 |
 | Port register skew | within 0.5 ns of the mean (with macros) | 0.143 ns | U10 |
-| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.292 to 1.401 ns at all nine SRAMs | U10, `make check-clocks own_release=1.1` |
+| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.292 to 1.401 ns at all nine SRAMs | U10, `make check-clocks` at aee8977 |
 | Clock-pin slew | at most 150 ps at typical | 78 ps | U10 |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no violation | U10 |
 | Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, U10 |
@@ -49,84 +57,42 @@ sign-off figure of this table again, equal to U10's.
 | Equivalence and comparison with the RTL | proved | equiv and rtl pass on the patched netlists | U10 |
 | DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | U10 |
 | Scan | 8 chains on clk_core within 10%, 1 on hclk | 1,003 to 1,022 flops and 88; shift simulation 0 of 256 bits wrong on every chain | U10 |
-| Power | no target; reported for the sustained workload | 73.2 mW | U10 |
-
-### Release 1.0
-
-The table is that of release 1.0. Every figure comes
-from run B10 (`runs/b10-closing-run.rst`), whose flow stages were built at
-commit d7f3448 in a clean clone and signed off with `make signoff` at commit
-e28a244, unless another run is named. Run R3 (`runs/u1-u6-eco1.rst`)
-rebuilt the same database at commit 5c8ef20 and gave SIGNOFF PASS with the
-same figures (record 18 of 18).
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at slow with OCV | 117.96 MHz (8.477 ns), WNS >= 0 | +0.521 ns (func, slow); every mode and corner passes | B10 |
-| Hold at fast | >= 0 | +0.031 ns (func, fast) | B10 |
-| Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | B10 |
-| Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | B10 |
-| Port register skew | within 0.5 ns of the mean (with macros) | 0.157 ns | B10 |
-| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.291 to 1.397 ns at all nine SRAMs (`make check-clocks`) | B10 |
-| Clock-pin slew | at most 150 ps at typical | 78 ps | B10 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no violation | B10 |
-| Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, B10 |
-| Cells | about 52,000 at 24 lanes (the specification's planned size) | 51,629 synthesized at 24 lanes (55,279 at 32) | B10, P1 |
-| Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 2,297.76 x 1,447.74 um (3,326,559 um2), aspect 1.598, 51.93% | B10 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing and grid checks pass, nothing on TopMetal2 | B10 |
-| Static IR drop | within 3% per rail | 0.513% (6.2 mV), each TopMetal1 strap fed only at its two ends | B10 |
-| Same bench on RTL and both netlists | identical peak reports and register reads | bench 15/15; gate-level 22/22 on both netlists, same trace signatures | B10 |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7% and 99.2%; 27 of 30 and 20 of 20 | B10 |
-| Equivalence and comparison with the RTL | proved | equiv and rtl pass on both levels | B10 |
-| DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | B10 |
-| Scan | 8 chains on clk_core within 10%, 1 on hclk | 1,003 to 1,005 flops and 88; shift simulation 0 of 256 bits wrong on every chain | B10 |
-| Power | no target; reported for the sustained workload | 73.4 mW (sign-off's power check) | B10 |
+| Power at the sustained workload, typical, `func` | at most 62.0 mW from release 2.0 (none before) | 73.2 mW, not met | U10 |
 
 ## Status
 
-Release 1.0 is commit bb855c8. Each release is named by its commit, here
-and in its release record (`runs/release-1.0.rst`), and a tag (`v1.0`) is
-made on that commit at hand-off; the repository itself holds no tag. The
-SG13G2 level of release 1.0 is signed off: run B10 gave SIGNOFF PASS with
-every check of `signoff run signoff/srch.toml`, the lock check judged
-against the locked limits, and every project check passed on the same
-build. `signoff run signoff/srch.toml --release` on that build also gave
-SIGNOFF PASS, with nothing held open. The sky130 reference, which the
-requirements leave synthesized only, passed every check of the function
-and logic groups (lock, design, size, structure, bench, crossings,
-equivalence, coverage, rtl, mutants and gate-level simulation), and its
-verdict is PARTIAL because the layout and timing checks are left out for
-an unrouted netlist. Release 1.0 stays buildable from this checkout: `make
-eco` rebuilds its database from `rtl/` and `tb/`, which are its released
-sources, and `make handoff-1.0` writes its views.
+Release 2.0 is in work. Release 1.1's RTL, model, testbench and test
+vectors were taken into `rtl/`, `model/`, `tb/` and `tests/cases/` at
+commit ddc7573, each file equal to the patched copy of release 1.1 but
+for the bench's vector paths, and the ECO's patches, levels and scripts
+left the main line. `make` now builds release 1.1's function from the
+sources with release 1.0's flow: synthesis to GDS, then the repair stage
+(`make eco`). The power goal of 62.0 mW is not met yet, and nothing of
+release 2.0 is signed off.
 
-Release 1.1 is commit aee8977, and a tag (`v1.1`) is made on that commit
-at hand-off (`runs/release-1.1.rst`). Later commits add only the record
-of its closing run to the documents. Release 1.1 is signed off: run U11
-(`runs/u11-clean-clone.rst`) ran `make signoff` in a clean clone of
-commit aee8977 beside the checkout, with an empty build folder, and it
-rebuilt release 1.0 and the ECO from the committed files and gave SIGNOFF
-PASS on `srch` and on `srch_eco1` (record 18 of 18 on each, frozen and the
-ECO's goals passed). The sky130 reference synthesized from each release's
-RTL passed every function and logic check (`srch_sky130` and
-`srch_sky130_eco1`, PARTIAL with 11 passed, since the reference is not
-laid out). Every own check passed on both databases, the scan shift
-through the new chain lengths and the SRAMs' early clock among them, and
-`make handoff` and `make handoff-1.0` wrote and compared both releases'
-views. Every sign-off figure of U11 but the RTL simulation's run time
-equals those of runs U10 and R3, so the tables above, which name U10 and
-B10, hold for the clean rebuild too. Run U10's build gave SIGNOFF PASS
-with `signoff run signoff/srch_eco1.toml --record`, whose figures are in
-`runs/signoff.csv`, and with `--release` (31 passed, record 18 of 18,
-nothing held open). `signoff/pending` is empty, and nothing of release 1.1
-stays open.
+Releases 1.0 and 1.1 are signed off and are rebuilt from their commits,
+and their figures stay in their release records (`runs/release-1.0.rst`,
+`runs/release-1.1.rst`):
 
-The RTL was frozen at commit 1e139e2 with `LANES` = 24. Two RTL changes
-followed in release 1.0, each for a reason named in its commit: the
-crossing's toggle synchronizers went behind a kit wrapper, and registers
-that synthesis merged were removed so that sign-off can pair every register
-with the RTL (design review F2). Release 1.1 adds 34 flip-flops: the
-dispatcher's round flag and registered event, and the 32-bit count.
+| Release | Commit | Closing run | Rebuild in a clone of that commit |
+|---|---|---|---|
+| 1.0 | bb855c8 (b9b1b3d adds only the record of its rebuild R1) | B10, rebuilt as R1 and R3 | `make eco`, then `make handoff` |
+| 1.1 | aee8977 | U10, rebuilt as U11 | `make eco1`, then `make handoff` |
+
+`make signoff` at either commit rebuilds and signs off that release. Its
+lock check then fails if the clone stands beside the lock of release 2.0,
+whose bench, vectors and power goal are newer; the release records hold
+the verdicts that the lock of their own time gave. A tag (`v1.0`, `v1.1`)
+is made on each release commit at hand-off; the repository itself holds
+no tag.
+
+The RTL was frozen for release 1.0 at commit 1e139e2 with `LANES` = 24.
+Two RTL changes followed in release 1.0, each for a reason named in its
+commit: the crossing's toggle synchronizers went behind a kit wrapper,
+and registers that synthesis merged were removed so that sign-off can
+pair every register with the RTL (design review F2). Release 1.1 added 34
+flip-flops: the dispatcher's round flag and registered event, and the
+32-bit count.
 
 What was not checked: the kit's extra DRC rules (left out, as at a release
 of a design of over 10,000 cells, because they take over an hour on this
@@ -138,14 +104,12 @@ with OpenROAD's detailed router in a small trial chip, which reached the
 pins through the old, fully obstructed abstract as well, so the trial
 shows little. The chip's own router was not tried.
 
-Known weaknesses: the worst hold slack is 31 ps in release 1.0, at the
-south system-time inputs, and 43 ps in release 1.1, at the scan link into
-a new flop. The ECO places each new cell at the mean place of its
-neighbours, so the read multiplexer's cells lie scattered over the
-scheduler's area: 19 nets needed antenna diodes and one long net a slew
-buffer, and setup at slow fell from +0.521 to +0.252 ns. The ECO's
-resize and slew steps repeat the extraction code of each other and of
-the repair script; it was left so, since moving it would rebuild the ECO.
+Known weaknesses of release 1.1: the worst hold slack is 43 ps, at the
+scan link into a new flop. The ECO placed each new cell at the mean place
+of its neighbours, so the read multiplexer's cells lie scattered over the
+scheduler's area, 19 nets needed antenna diodes and one long net a slew
+buffer, and setup at slow fell from +0.521 to +0.252 ns. Release 2.0 lays
+the same function out from the sources instead.
 The Liberty models now carry the block's derates in their setup
 and hold values and are no more optimistic than flat timing at any compared
 arc (within 0.1 ps), and pessimistic by up to 0.086 ns at the inputs
@@ -154,11 +118,10 @@ handed over were written before this change.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.1 for chip integration into
-`build/handoff` from the final database of the functional ECO (`make
-eco1`), and `make handoff-1.0` writes those of release 1.0 into
-`build/handoff-1.0` from the repair stage's final database (`make eco`).
-Each set holds `srch.gds`, the abstract `srch.lef` with every signal pin
+`make handoff` writes the views for chip integration into `build/handoff`
+from the repair stage's final database (`make eco`). The views of
+releases 1.0 and 1.1 are written by `make handoff` in a clone of their
+commits. The set holds `srch.gds`, the abstract `srch.lef` with every signal pin
 open to the die edge, the netlist `srch.v`, the parasitics
 `srch_slow.spef`, `srch_fast.spef` and `srch_typ.spef` with the corner
 scale in their values, the Liberty models `srch_func_CORNER.lib` and
@@ -181,9 +144,8 @@ sign-off.
 | `rtl/` | SystemVerilog RTL; `rtl/ihp` and `rtl/sky130` hold the kit wrappers |
 | `model/` | bit-exact reference model and the generator of the test vectors |
 | `tb/` | the self-checking top-level testbench |
-| `eco/` | the RTL, testbench, model and test-case patches of each ECO (`eco/eco1`: release 1.1) |
 | `tests/` | generated vectors, expected results and trace signatures in `tests/cases`, and the benches of the own checks |
-| `flow/` | ORFS configurations, constraints by mode, our Tcl hooks and the ECO and hand-off scripts |
+| `flow/` | ORFS configurations, constraints by mode, our Tcl hooks, the repair stage and the hand-off scripts |
 | `scripts/` | the project's own checks, the per-unit cell table and the layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -203,44 +165,32 @@ reference's macros and clock cells to SG13G2 (`make check-map`), the
 per-unit cell table of the specification (`make check-unit-table`) and the
 hand-off views (`make check-lef`, `make check-handoff`, and the comparison
 of the models with flat timing in `make handoff`, with `make
-check-models-case`), each with a case that must fail, and the ECO's loop
-check, which stops the patch step on a combinational loop (`make
-check-loops-case`). They judge release 1.0 by default and release 1.1 with
-`own_release=1.1`. `patch` applies the ECO's patches.
+check-models-case`), each with a case that must fail.
 
 ## Test command
 
     make ci
 
 This runs the model's self-test, `signoff run signoff/srch.toml --only
-lock,design,bench,coverage,mutants`, the same for release 1.1 on the
-patched copy (`signoff run signoff/srch_eco1.toml` after `make
-eco1-src`), the loop check's failing case, the flow through global placement, `signoff run --early` on the
-placed SG13G2 database and on the synthesized sky130hd netlist, the
-floorplan check, the netlist check and the map check, each with its
-failing case. `.ci/run` installs what it uses and calls it.
+lock,design,bench,coverage,mutants`, the flow through global placement,
+`signoff run --early` on the placed SG13G2 database and on the synthesized
+sky130hd netlist, the floorplan check, the netlist check and the map
+check, each with its failing case. `.ci/run` installs what it uses and
+calls it.
 
-`make signoff` rebuilds release 1.0 from a clean checkout to GDS, runs its
-repair stage, runs the functional ECO of release 1.1 on that database, runs
-the sign-off command on all four levels (`srch`, `srch_sky130`,
-`srch_eco1`, `srch_sky130_eco1`), and then the project's own checks on both
-final databases, the hand-off views among them. Its four levels are
-targets of their own (`signoff-srch` and so on). A clean clone's `make -j2
-signoff` failed: the flow's own make ran its steps in parallel and read
-files that another step was still writing. The flow's make now runs with
-`-j1` under any `-j`, and `make -j2 signoff` was not tried again. Serial
-`make signoff` from a clean clone took 4 h 39 min at the pinned 8 threads
-(run U11). The sky130 references are synthesized only,
-so they are held to the function and logic checks, and the database that
-their synthesis step writes serves as their final database. `make place`,
-`make cts`, `make route`, `make final`, `make eco` and `make eco1` run the
-flow stage by stage into `build/`. The ECO's steps are stages of their own
-too: `make eco1-patch` (the cones copied into release 1.0's routed
-database), `make eco1-resize` (sizing on extracted wires), `make
-eco1-antenna` (diodes), `make eco1-repair` (release 1.0's repair script,
-unchanged) and `make eco1` (the slew step, then the flow's report and
-stream steps). A stage is redone when the content of
-its inputs changes. `make picture` draws the final database of `make eco1`
-(release 1.1), with each unit in its own colour and a legend below the outline, into
+`make signoff` rebuilds the SG13G2 block from a clean checkout to GDS,
+runs its repair stage, synthesizes the sky130hd reference, runs the
+sign-off command on both levels (`srch`, and `srch_sky130` with its
+function and logic checks), and then the project's own checks on the
+final database, the hand-off views among them. Its two levels are targets
+of their own (`signoff-srch` and `signoff-srch_sky130`). The flow's own
+make runs with `-j1` under any `-j`, and serial `make signoff` is the
+form that has been run. The sky130 reference is synthesized only, so it
+is held to the function and logic checks, and the database that its
+synthesis step writes serves as its final database. `make place`, `make
+cts`, `make route`, `make final` and `make eco` run the flow stage by
+stage into `build/`. A stage is redone when the content of its inputs
+changes. `make picture` draws the repair stage's final database, with
+each unit in its own colour and a legend below the outline, into
 `build/picture/srch_routed.png`. Another database can be drawn with `make
 picture picture_db=PATH`, which leaves the flow alone.
