@@ -74,9 +74,15 @@ override export MATCH_CELL_FOOTPRINT = 0
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# Liberty's fanout limit of 8 binds the tree, leaves included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Liberty's fanout limit of 8 binds the tree, leaves included, so the
+# clusters hold 8 sinks. Left to itself the tree builder takes
+# sg13g2_buf_16 at every level and adds dummy loads to balance the
+# branches, which drew 45% of the block's power. A leaf drives 8 flops and
+# about 50 um of wire, which sg13g2_buf_4 does within the clock-pin slew
+# limit, and the upper levels need no more than sg13g2_buf_8.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export PRE_CTS_TCL = $(SRCH_SCRIPTS)/cts_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SRCH_SCRIPTS)/post_cts.tcl
