@@ -576,9 +576,9 @@ the register crossing. ``srch_reset_sync`` has ``clk``, ``rst_n_in``, ``test_mod
 Cells per unit
 ==============
 
-The table counts the instances of the synthesized SG13G2 netlist of the
-closing run B10 (equal, line for line, to that of run B9, which repeated
-the inputs of run B8), by the unit that holds them. Synthesis keeps the
+The table counts the instances of the synthesized SG13G2 netlist of run
+V1, the first build of release 1.1's function from the sources, by the unit
+that holds them. Synthesis keeps the
 hierarchy, so every cell is assigned by the instance path of its module (a cell of
 ``u_array/gen_group[0].gen_lane[3].u_lane`` counts to the lanes). The clock
 gates and synchronizers, and every SRAM wrapper with its capture flops, are
@@ -589,8 +589,8 @@ stitched in placement, and the OR of the units' busy flags in ``u_array``.
 Areas are Liberty areas at the slow corner, the one that synthesis maps to.
 Buffers are the cells whose Liberty function is a plain buffer. They are
 included in the cell counts and areas, although the floorplan step removes
-them (``REMOVE_ABC_BUFFERS``, ``Removed 3750 buffers`` in the floorplan log
-of run B10).
+them (``REMOVE_ABC_BUFFERS``, ``Removed 4009 buffers`` in the floorplan log
+of run V1).
 
 .. include:: unit_table.rst
 
@@ -602,7 +602,7 @@ table with the one that the current build's netlist gives.
 The lanes take over a quarter of the standard cells, 581 cells and 64
 flip-flops each: the registered sample, the despreading, and the 14-bit I and
 Q accumulators with their adders and dump registers. Nearly all of the
-scheduler is the dispatcher (9,229 cells), whose EV-DO task bank holds 16
+scheduler is the dispatcher (9,205 cells), whose EV-DO task bank holds 16
 entries of 60 bits, read at two indices, beside the descriptor arithmetic.
 The report unit holds the header bank of 64 x 16 bits with its 64-way read
 multiplexer, the free and finished maps and the search over 64 slots. The
