@@ -1,7 +1,9 @@
 # Writes one row for each cell of the clock network of a signed-off
 # database: its level below the clock port, its kind, the sinks that its
 # output net drives, and that net's pin and wire capacitance at typical.
-# scripts/power_split.py joins the rows with sign-off's power table.
+# A second table gives the branch of every flip-flop: the clock gate at
+# its head, or the clock port. scripts/power_split.py joins both with
+# sign-off's power table and activity.
 
 set run $::env(SRCH_SIGNOFF_RUN)
 set platform $::env(SRCH_PLATFORM)
@@ -47,13 +49,21 @@ proc kind_of {inst master} {
 # walk down from each clock port through buffers, inverters and gates
 set out [open $::env(SRCH_OUT) w]
 puts $out "instance\tcell\tkind\tlevel\tclock\tflops\tsrams\tcells\tpin_cap_ff\twire_cap_ff"
+set branches [open [file rootname $::env(SRCH_OUT)]_flops.tsv w]
+puts $branches "instance\tbranch"
 set unknown 0
 foreach port {clk_core hclk} {
-  set front [list [list [[$block findBTerm $port] getNet] 0]]
+  set front [list [list [[$block findBTerm $port] getNet] 0 $port]]
   while {[llength $front]} {
     set next {}
     foreach entry $front {
-      lassign $entry net level
+      lassign $entry net level branch
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_*df* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          puts $branches "[[$iterm getInst] getName]\t$branch"
+        }
+      }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -88,7 +98,8 @@ foreach port {clk_core hclk} {
             set pin_cap [expr {[$sta_net pin_capacitance $scene max] * 1e15}]
             set wire_cap [expr {[$sta_net wire_capacitance $scene max] * 1e15}]
           }
-          lappend next [list $driven [expr {$level + 1}]]
+          set below [expr {[kind_of $inst $master] eq "gate" ? [$inst getName] : $branch}]
+          lappend next [list $driven [expr {$level + 1}] $below]
         }
         puts $out [join [list [$inst getName] $master [kind_of $inst $master] [expr {$level + 1}] $port \
           $flops $srams $cells [format %.3f $pin_cap] [format %.3f $wire_cap]] \t]
@@ -98,6 +109,7 @@ foreach port {clk_core hclk} {
   }
 }
 close $out
+close $branches
 if {$unknown} {
   puts "FAIL: $unknown clock nets have no timing net"
   exit 1

@@ -4,7 +4,8 @@
 usage: power_split.py RUN_FOLDER CLOCK_NETWORK.tsv RUN_NAME
 
 RUN_FOLDER is the output folder of `signoff run` (power/instances.tsv,
-power/clocks.log and report.json). CLOCK_NETWORK.tsv is written by
+power/clocks.log, activity/activity.tcl and report.json).
+CLOCK_NETWORK.tsv and CLOCK_NETWORK_flops.tsv are written by
 scripts/clock_network.tcl on the same run. The tables are printed as
 reStructuredText for the run's record.
 """
@@ -12,6 +13,8 @@ reStructuredText for the run's record.
 import collections
 import csv
 import json
+import os
+import re
 import sys
 
 KINDS = ("internal", "switching", "leakage", "total")
@@ -49,6 +52,8 @@ def unit_of(name):
     if len(parts) == 1:
         return "top level (port, repair and hold buffers)"
     if parts[0] == "u_array":
+        if len(parts) == 2:
+            return "u_array, own cells and repair buffers"
         second = parts[1].split("[")[0].split(".")[0]
         return f"u_array/{second}"
     return parts[0]
@@ -179,6 +184,53 @@ def main():
     rows = [[kind, str(count), mw(value)] for kind, (count, value) in sorted(repair.items())]
     table(f"Buffers and delay cells outside the clock network, run {run_name}",
           ["cell", "count", "total (mW)"], rows)
+
+    # register banks by clock branch and load rate
+    period = None
+    with open(f"{run}/power/clocks.log") as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:2] == ["CLOCK", "clk_core"]:
+                period = float(fields[2])
+    if period is None:
+        fail("power/clocks.log gives no period of clk_core")
+    changes = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\.Q\)" \{(\S+) (\S+)\}$')
+    with open(f"{run}/activity/activity.tcl") as handle:
+        for line in handle:
+            match = pattern.match(line.strip())
+            if match:
+                changes[plain(match.group(1)).replace(".", "/")] = float(match.group(2)) * period
+    banks = collections.defaultdict(lambda: [0, 0.0, 0.0, set()])
+    with open(os.path.splitext(clock_file)[0] + "_flops.tsv") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            name = plain(row["instance"])
+            if name not in power:
+                fail(f"flip-flop {name} has no power row")
+            bank = re.sub(r"(\[\d+\])*\$.*$", "", name)
+            entry = banks[bank]
+            entry[0] += 1
+            key = name.replace(".", "/")
+            if key not in changes:
+                fail(f"flip-flop {name} has no output activity in activity/activity.tcl")
+            entry[1] += changes[key]
+            entry[2] += power[name][1][3]
+            entry[3].add(row["branch"])
+    if not banks:
+        fail("no flip-flop in the branch table")
+    rows = []
+    for bank, (count, rate, watts, branch) in sorted(banks.items(), key=lambda item: -item[1][2]):
+        if branch != {"clk_core"} or count < 8:
+            continue
+        rows.append([f"``{bank}``", str(count), f"{rate / count:.4f}", mw(watts)])
+    table(f"Banks of 8 or more flip-flops on the ungated clk_core tree, run {run_name}",
+          ["bank", "flip-flops", "output changes per cycle and flop", "power (mW)"], rows[:25])
+    gated = collections.Counter()
+    for bank, (count, rate, watts, branch) in banks.items():
+        gated["ungated" if branch <= {"clk_core", "hclk"} else "gated"] += count
+    print(f"Of {sum(gated.values())} flip-flops, {gated['gated']} sit behind a clock gate "
+          f"and {gated['ungated']} on the free clocks.")
+    print()
 
 
 if __name__ == "__main__":
