@@ -238,3 +238,58 @@ and their fixes are below. The ECO's sign-off configuration is
      - ``preempt`` (rounds ready one cycle before, in and one cycle after
        the cycle of the last pass), ``design``, ``rtl`` and ``record`` of
        ``srch_eco1``
+
+Release 2.0
+===========
+
+The plan's section on the power recovery of release 2.0 was reviewed in
+the same way before the power analysis, against the RTL, the locked
+testbench and the kit's Liberty. The runs named below are recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The sorter's peak sets and the report unit's header bank are
+       already gated, and every SRAM wrapper already enables its macro only
+       for an access, so levers that count them again promise savings that
+       the block already has. Gating the pass-through, which loads in about
+       160 of 256 workload cycles, saves about 1 mW, so about 10 of the
+       11.2 mW must come from the clock tree and the repair margins.
+     - serious
+     - The power analysis gives each lever an expected saving in mW from
+       the baseline, which must add up to 11.2 mW with margin. Banks that
+       are already gated are no candidates, and new candidates come from
+       the workload's activity.
+     - the baseline's analysis (run V1) and the clock-tree trials V2 to V5
+   * - P2
+     - A register that holds an operand delays each energy by a cycle, so
+       the sorter's last write, ``task_done`` and every later report beat
+       move and the trace signatures fail. An extra stage at the squarer
+       moves each context write onto a read slot of the single-port SRAM.
+     - serious
+     - No power change adds a pipeline stage or moves an event by a cycle.
+       Operand isolation is allowed only inside the existing cycle, and the
+       squarer is no candidate.
+     - the locked bench's trace signatures, on the RTL (``bench``) and on
+       both netlists (``gatesim``)
+   * - P3
+     - Logic added only for power makes mutants that the port-level bench
+       may not kill. A mutant that ties a new gate enable of the
+       pass-through to 1 changes ``dec_out_data`` while ``dec_out_valid`` is
+       low, which the bench does not read, and sign-off counts an output in
+       every cycle, so it survives. Two such draws leave 25 of 30 against the
+       bar of 26.
+     - minor
+     - Gates whose extra loads nothing uses are preferred, the mutant check
+       runs on every RTL change before it lands, and a survivor is listed in
+       the pending file with its cause. Release 2.0 reaches its power goal
+       without an RTL change, so no such mutant exists.
+     - ``mutants`` at every landing and at the release run

@@ -265,3 +265,21 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - figures equal to U10 and R3
      - u11-clean-clone.rst
+   * - V1
+     - ``make eco`` at commit ddc7573, release 1.1's function from the sources with release 1.0's flow; baseline of release 2.0; sign-off failed only on power (74.01 mW) and the record rows of release 1.0
+     - +0.349 (func, slow, sign-off)
+     - 0
+     - +0.049 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 1,101,200 (sign-off)
+     - v1-v5-power-analysis.rst
+   * - V2 to V5
+     - clock-tree stage only, on V1's placement, with small tree buffers; 54.9 to 57.1 mW at that stage against V1's 74.3
+     - +0.22 to +0.24 (slow, after the stage's repair)
+     - not read
+     - +0.15 (the stage's margin); V5 stopped at -0.174
+     -
+     - not run
+     -
+     - v1-v5-power-analysis.rst
