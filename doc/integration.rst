@@ -576,6 +576,49 @@ clock-pin slew 78 ps at typical, and the SRAMs' early clock is given in
 the release record (``make check-clocks`` at commit aee8977). Static IR drop
 is 0.514% and the workload's power 73.2 mW.
 
+Release 2.0: power recovery
+===========================
+
+Release 2.0 carries release 1.1's function and ports, pins, outline,
+supplies and constraints, and is laid out anew from the sources with a
+smaller clock tree (specification, section Clocking, reset and test). The
+figures here come from run V6 (``runs/v6-release-2.0-closing-run.rst``)
+against run V1, the same sources laid out with release 1.1's tree, both
+from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What the chip sees
+     - Release 1.1 (U10)
+     - Release 2.0 (V6)
+   * - Power at the workload, typical, ``func``
+     - 73.2 mW
+     - 55.3 mW
+   * - Clock network's share of it
+     - 32.9 mW
+     - 14.6 mW
+   * - Mean clock arrival at the registers, slow, fast
+     - 2.16, 0.96 ns (V1)
+     - 2.29, 0.96 ns
+   * - Port register skew, slow
+     - 0.143 ns
+     - 0.219 ns
+   * - SRAM clocks ahead of the registers' mean, slow
+     - 1.292 to 1.401 ns
+     - 1.225 to 1.456 ns
+   * - Static IR drop
+     - 0.514%
+     - 0.402%
+
+The tree is deeper and its buffers weaker, so the clock reaches the
+registers about 0.13 ns later at slow. The port budgets count from the
+registers' mean arrival, so the constraints do not change, but every
+clock-to-output and setup figure of the Liberty models moves with that
+latency: the chip must take the release 2.0 models and its parasitics,
+never those of release 1.x, for this netlist. Setup at slow is +0.298 ns
+and hold at fast +0.046 ns inside the block.
+
 Hand-off views
 ==============
 
@@ -642,8 +685,12 @@ gives what that ECO changed.
      - as the func models, and constraints at the functional inputs
 
 The figures in this section come from ``make handoff`` on the ECO database
-of the closing run B10, and from that run's sign-off (``make signoff``) on
-the same database, except where a subsection names another build.
+of release 1.0's closing run B10, and from that run's sign-off (``make
+signoff``) on the same database, except where a subsection names another
+build. On release 2.0's database (run V6) the abstract check found the 427
+signal pins clear, the netlist and parasitics equalled sign-off's (largest
+relative difference 5.0e-06), and the 138 model figures were at most 0.05
+ps optimistic and up to 0.076 ns pessimistic against flat timing.
 
 Abstract
 --------

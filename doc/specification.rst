@@ -436,6 +436,21 @@ Full scan has eight chains on ``clk_core``, balanced within 10%, and one on
 ``shift`` the constraints hold ``scan_en`` and ``test_mode`` at 1, and in
 ``func`` at 0.
 
+The clock tree is built by the flow on the placed registers. Its leaves
+are ``sg13g2_buf_4``, each driving at most eight sinks, as Liberty's fanout
+limit requires. The tree builder may take ``sg13g2_buf_2``,
+``sg13g2_buf_4`` or ``sg13g2_buf_8`` for the levels above, and the root
+is ``sg13g2_buf_8``; in release 2.0 (run V6) every level above the leaves
+is ``sg13g2_buf_8``, and the repair stage upsized one tree buffer to
+``sg13g2_buf_16`` for a clock pin's slew. The tree has no dummy loads. Each SRAM's clock pins hang
+on an ``sg13g2_buf_16`` of their own at an ungated tree net upstream, so
+that they see the clock 0.75 to 1.6 ns ahead of the registers' mean at the
+slow corner. Releases 1.0 and 1.1 built every level of ``sg13g2_buf_16``
+and balanced the branches with dummy loads, and that clock network drew
+45% of the block's power at the workload. Release 2.0 changes only the
+tree, so the registers, the gates and the cycle behaviour are those of
+release 1.1.
+
 Reset of one domain
 -------------------
 
@@ -622,7 +637,8 @@ the buffers that synthesis leaves cover 752,927 um2, and the nine macros
 51.9% starting utilization) and the die 2,297.76 x 1,447.74 um (3.327 mm2),
 with margins of 21 sites and 3 rows. The two RTL changes made after freeze
 keep the same 8,155 flip-flops, and run B8 synthesized 51,629 cells, so the
-outline stands.
+outline stands. Release 1.1's function adds 34 flip-flops, and run V1
+synthesized 53,520 cells with 8,189 flip-flops in the same outline.
 
 .. code-block:: text
 
@@ -687,3 +703,13 @@ Timing budgets
      - the taps registered per lane, each lane control and code chip in one register, buffered by the flow so that no net drives more than eight lanes
 
 Port budgets count from the mean clock arrival at the registers.
+
+Releases and RTL freeze
+=======================
+
+Release 1.0 froze its RTL at commit 1e139e2. Release 1.1 added the
+``PREEMPTS`` register as an ECO on release 1.0's routed database. The RTL
+of release 2.0 was frozen at commit ddc7573, which took release 1.1's
+function into the sources. Release 2.0 recovers its power in the clock
+tree alone and made no RTL change after that commit. A later RTL change
+needs a reason from a report, a review or a failing test.

@@ -3,9 +3,10 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the sign-off figures of run B10 (rows ``srch``) and
-of run U10 (rows ``srch_eco1``, release 1.1), each written by ``signoff
-run --record``, against which later runs are compared. Timing is the
+``signoff.csv`` holds the sign-off figures of run V6 (rows ``srch``,
+release 2.0), written by ``signoff run --record``; those of runs B10
+(release 1.0) and U10 (release 1.1) are in their release records and in
+the file at their release commits. Later runs are compared with it. Timing is the
 func mode at the slow corner for setup and the fast corner for hold, with
 5% derates and the uncertainties. Placement figures use placement
 parasitics and ideal clocks.
@@ -283,3 +284,12 @@ parasitics and ideal clocks.
      - not run
      -
      - v1-v5-power-analysis.rst
+   * - V6
+     - ``make eco`` in a clean clone of commit 7e3ee97, ``make signoff`` there at commit f6e4f03; clock tree of ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` above, no dummy loads; 55.26 mW; failed only the record rows of release 1.0, then SIGNOFF PASS with ``--record``; closing run of release 2.0
+     - +0.298 (func, slow, sign-off)
+     - 0
+     - +0.046 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 1,039,809 (sign-off)
+     - v6-release-2.0-closing-run.rst

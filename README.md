@@ -13,62 +13,77 @@ the same RTL is synthesized as the reference. Release 1.1 added the
 read-only `PREEMPTS` register, which counts the EV-DO rounds that interrupt
 a 1x search, as a functional ECO on the routed database of release 1.0.
 Release 2.0, the next tapeout, carries that function in its sources and
-is laid out anew to draw at most 62.0 mW at the sustained workload
-(specification, section Release 2.0).
+is laid out anew with a smaller clock tree and draws 55.3 mW at the
+sustained workload, against a goal of at most 62.0 mW (specification,
+sections Clocking, reset and test, and Releases and RTL freeze).
 
-<img src="runs/u10_routed.png" alt="routed layout of release 1.1 (run U10), each unit in its own colour" width="480">
+<img src="runs/v6_routed.png" alt="routed layout of release 2.0 (run V6), each unit in its own colour" width="480">
 
 ## Targets and results
 
-Release 2.0 is in work and has no figures of its own yet. The sources
-now hold release 1.1's function, and the table gives release 1.1, the
-last release signed off, with the power goal of release 2.0 added.
-Release 1.0's figures are in its release record (`runs/release-1.0.rst`).
+### Release 2.0
 
-### Release 1.1
-
-Every figure comes from run U10 (`runs/u7-u10-eco1.rst`): the ECO's stages
-built in the checkout's build folder at 8 threads at commits b9cacab
-(patch, resize, antenna and repair steps) and e95d247 (slew, report and
-stream steps), on the release 1.0 database of run R3, and signed off with
-`signoff run signoff/srch_eco1.toml --record` at commit e95d247, unless
-another run is named. The own checks are those of `make -k own-checks
-own_release=1.1` on the same build, at commit aee8977. Run U11 (`runs/u11-clean-clone.rst`),
-`make signoff` in a clean clone of the release commit aee8977, gave every
-sign-off figure of this table again, equal to U10's.
+Every figure comes from run V6 (`runs/v6-release-2.0-closing-run.rst`):
+a clean clone of commit 7e3ee97 beside the checkout, `make eco` at the
+flow's pinned 8 threads, then `make signoff` in the same clone at commit
+f6e4f03, whose flow inputs are those of 7e3ee97, and `signoff run
+signoff/srch.toml --record` on that build, unless another run is named.
+The baseline V1 (`runs/v1-v5-power-analysis.rst`) is the same sources laid
+out with release 1.1's flow at commit ddc7573. Release 1.1's figures are in
+its release record (`runs/release-1.1.rst`), and release 1.0's in its own
+(`runs/release-1.0.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 117.96 MHz (8.477 ns), WNS >= 0 | +0.252 ns (func, slow); every mode and corner passes | U10 |
-| Hold at fast | >= 0 | +0.043 ns (func and shift, fast) | U10 |
-| Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | U10 |
-| Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | U10 |
-| Port register skew | within 0.5 ns of the mean (with macros) | 0.143 ns | U10 |
-| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.292 to 1.401 ns at all nine SRAMs | U10, `make check-clocks` at aee8977 |
-| Clock-pin slew | at most 150 ps at typical | 78 ps | U10 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no violation | U10 |
-| Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, U10 |
-| `PREEMPTS` and version 2 | specification, section Preemption count | bench 15/15 on the patched RTL, gate-level 22/22 on both patched netlists, same trace signatures | U10 |
-| Cells of the ECO | no limit; the plan (section After release 1.0) expects a few hundred | 1,214 added, 552 removed, 0 resized or moved, 2,932 nets rerouted; 53,511 synthesized | U10 (frozen check) |
-| Unchanged from release 1.0 | ports, pins, pin order, outline, placement | frozen passes, 552 removed start cells listed with one reason | U10 |
-| ECO goals | from the trial run U8 with 10% of room | at most 1,329 added, 612 removed, 3,207 rerouted: passed | U10 |
-| Static IR drop | within 3% per rail | 0.514% (6.2 mV) | U10 |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8% and 99.2%; 27 of 30 and 20 of 20 | U10 |
-| Equivalence and comparison with the RTL | proved | equiv and rtl pass on the patched netlists | U10 |
-| DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | U10 |
-| Scan | 8 chains on clk_core within 10%, 1 on hclk | 1,003 to 1,022 flops and 88; shift simulation 0 of 256 bits wrong on every chain | U10 |
-| Power at the sustained workload, typical, `func` | at most 62.0 mW from release 2.0 (none before) | 73.2 mW, not met | U10 |
+| Power at the sustained workload, typical, `func` | at most 62.0 mW | 55.26 mW (V1 74.01, release 1.1 73.23) | V6 |
+| Core clock, setup at slow with OCV | 117.96 MHz (8.477 ns), WNS >= 0 | +0.298 ns (func, slow); every mode and corner passes | V6 |
+| Hold at fast | >= 0 | +0.046 ns (func, fast), +0.073 ns (shift, fast) | V6 |
+| Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | V6 |
+| Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | V6 |
+| Port register skew | within 0.5 ns of the mean (with macros) | 0.219 ns | V6 |
+| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.225 to 1.456 ns at all nine SRAMs, mean arrival 2.291 ns | V6, `make check-clocks` |
+| Clock-pin slew | at most 150 ps at typical | 124 ps | V6 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no violation | V6 |
+| Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, V6 |
+| Function of release 1.1, cycle by cycle | same reports and register reads as release 1.1's bench and vectors | bench and gate-level checks pass on the SG13G2 netlist; `srch_sky130` passes its function and logic checks on the same RTL | V6 |
+| Outline, ports and pins | unchanged from release 1.1 | 2,297.76 x 1,447.74 um, 427 signal pins, floorplan check passes | V6 |
+| Static IR drop | within 3% per rail | 0.402% (4.8 mV) | V6 |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.75% and 99.22%; 27 of 30 and 20 of 20 | V6 |
+| Equivalence and comparison with the RTL | proved | equiv and rtl pass | V6 |
+| DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | V6 |
+| Scan | 8 chains on clk_core within 10%, 1 on hclk | eight of 1,009 flops and one of 88; shift simulation 0 of 256 bits wrong on every chain | V6 |
+| Cells | no limit (plan: about 52,000) | 53,511 synthesized; cell area 1,039,809 um2, 60.8% of the core | V6 |
+
+Power before and after, at the sustained workload, typical corner, `func`
+mode, from sign-off's power report (`make power-split`):
+
+| Group | V1, release 1.1's tree (mW) | V6, release 2.0 (mW) | Change (mW) |
+|---|---|---|---|
+| Clock network | 33.14 | 14.55 | -18.59 |
+| Sequential | 27.19 | 26.99 | -0.20 |
+| Combinational | 9.03 | 9.05 | +0.02 |
+| Macros | 4.66 | 4.66 | 0.00 |
+| Total | 74.01 | 55.26 | -18.76 (25.3%) |
+| Internal, switching, leakage | 56.06, 17.94, 0.02 | 40.42, 14.82, 0.01 | |
+
+Energy per hypothesis-chip of the workload, the power over 2,302.2
+hypotheses at 1.2288 Mchip/s: release 1.1 (U10, 73.23 mW) 25.89 pJ, V1
+26.16 pJ, release 2.0 (V6) 19.53 pJ.
 
 ## Status
 
-Release 2.0 is in work. Release 1.1's RTL, model, testbench and test
-vectors were taken into `rtl/`, `model/`, `tb/` and `tests/cases/` at
-commit ddc7573, each file equal to the patched copy of release 1.1 but
+Release 2.0 is the commit that first carries this status, with run V6 as its
+closing run (`runs/release-2.0.rst`). Release 1.1's RTL, model, testbench
+and test vectors were taken into `rtl/`, `model/`, `tb/` and `tests/cases/`
+at commit ddc7573, each file equal to the patched copy of release 1.1 but
 for the bench's vector paths, and the ECO's patches, levels and scripts
-left the main line. `make` now builds release 1.1's function from the
-sources with release 1.0's flow: synthesis to GDS, then the repair stage
-(`make eco`). The power goal of 62.0 mW is not met yet, and nothing of
-release 2.0 is signed off.
+left the main line. The RTL of release 2.0 was frozen at that commit
+(specification, section Releases and RTL freeze). The power came down in
+the clock tree alone: `sg13g2_buf_4` leaves and `sg13g2_buf_8` above, no
+dummy loads, in place of `sg13g2_buf_16` at every level (commit 7e3ee97).
+The other levers of the plan (repair margins, gating the ungated banks,
+operand isolation) were estimated in run V1's analysis and not tried,
+since the tree alone met the goal with 6.7 mW to spare.
 
 Releases 1.0 and 1.1 are signed off and are rebuilt from their commits,
 and their figures stay in their release records (`runs/release-1.0.rst`,
@@ -78,13 +93,14 @@ and their figures stay in their release records (`runs/release-1.0.rst`,
 |---|---|---|---|
 | 1.0 | bb855c8 (b9b1b3d adds only the record of its rebuild R1) | B10, rebuilt as R1 and R3 | `make eco`, then `make handoff` |
 | 1.1 | aee8977 | U10, rebuilt as U11 | `make eco1`, then `make handoff` |
+| 2.0 | the commit that adds this row | V6 | `make eco`, then `make handoff` |
 
-`make signoff` at either commit rebuilds and signs off that release. Its
-lock check then fails if the clone stands beside the lock of release 2.0,
-whose bench, vectors and power goal are newer; the release records hold
-the verdicts that the lock of their own time gave. A tag (`v1.0`, `v1.1`)
-is made on each release commit at hand-off; the repository itself holds
-no tag.
+`make signoff` at the commit of release 1.0 or 1.1 rebuilds and signs off
+that release. Its lock check then fails if the clone stands beside the
+lock of release 2.0, whose bench, vectors and power goal are newer; the
+release records hold the verdicts that the lock of their own time gave.
+A tag (`v1.0`, `v1.1`, `v2.0`) is made on each release commit at
+hand-off; the repository itself holds no tag.
 
 The RTL was frozen for release 1.0 at commit 1e139e2 with `LANES` = 24.
 Two RTL changes followed in release 1.0, each for a reason named in its
@@ -92,7 +108,7 @@ commit: the crossing's toggle synchronizers went behind a kit wrapper,
 and registers that synthesis merged were removed so that sign-off can
 pair every register with the RTL (design review F2). Release 1.1 added 34
 flip-flops: the dispatcher's round flag and registered event, and the
-32-bit count.
+32-bit count. Release 2.0 changed no RTL.
 
 What was not checked: the kit's extra DRC rules (left out, as at a release
 of a design of over 10,000 cells, because they take over an hour on this
@@ -104,24 +120,24 @@ with OpenROAD's detailed router in a small trial chip, which reached the
 pins through the old, fully obstructed abstract as well, so the trial
 shows little. The chip's own router was not tried.
 
-Known weaknesses of release 1.1: the worst hold slack is 43 ps, at the
-scan link into a new flop. The ECO placed each new cell at the mean place
-of its neighbours, so the read multiplexer's cells lie scattered over the
-scheduler's area, 19 nets needed antenna diodes and one long net a slew
-buffer, and setup at slow fell from +0.521 to +0.252 ns. Release 2.0 lays
-the same function out from the sources instead.
-The Liberty models now carry the block's derates in their setup
-and hold values and are no more optimistic than flat timing at any compared
-arc (within 0.1 ps), and pessimistic by up to 0.086 ns at the inputs
-(integration notes, section Hand-off views); the views of release 1.0 as
-handed over were written before this change.
+Known weaknesses of release 2.0: the worst hold slack is 46 ps, at the
+input `st_1x_time[3]` into the 1x system-time register, and the worst setup
+path (+0.298 ns) runs through a chain of placement buffers on the energy
+unit's system flag (`runs/v6_worst_paths.txt`). The smaller tree reaches
+the registers 0.13 ns later at slow (2.291 against 2.164 ns in V1), and
+its port register skew rose from 0.194 to 0.219 ns; the Liberty models of
+release 2.0 carry that latency, and those of release 1.x must not be used
+with this netlist (integration notes, section Release 2.0: power
+recovery). The models are no more optimistic than flat timing at any
+compared arc (within 0.1 ps; at most 0.05 ps in V6), and pessimistic by up
+to 0.076 ns (integration notes, section Hand-off views).
 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff`
-from the repair stage's final database (`make eco`). The views of
-releases 1.0 and 1.1 are written by `make handoff` in a clone of their
-commits. The set holds `srch.gds`, the abstract `srch.lef` with every signal pin
+from the repair stage's final database (`make eco`), those of release 2.0
+at its commit. The views of releases 1.0 and 1.1 are written by `make
+handoff` in a clone of their commits. The set holds `srch.gds`, the abstract `srch.lef` with every signal pin
 open to the die edge, the netlist `srch.v`, the parasitics
 `srch_slow.spef`, `srch_fast.spef` and `srch_typ.spef` with the corner
 scale in their values, the Liberty models `srch_func_CORNER.lib` and
