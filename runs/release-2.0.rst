@@ -11,9 +11,9 @@ constraints and cycle-by-cycle function are those of release 1.1. Its
 figures come from run V6 (``v6-release-2.0-closing-run.rst``): a clean
 clone beside the checkout, ``make eco`` at the flow's pinned 8 threads at
 commit 7e3ee97 and ``make signoff`` at commit f6e4f03, whose flow inputs
-are the same. Release 2.0 is the commit that lands this record's first
-version with the renewed ``signoff.csv``; later commits add only the
-record of its clean rebuild. A tag (``v2.0``) is made on the release
+are the same. Release 2.0 is commit ca5bc1b, which landed this record's
+first version with the renewed ``signoff.csv``; later commits add only
+the record of its clean rebuild, run V7 (``v7-clean-clone.rst``). A tag (``v2.0``) is made on the release
 commit at hand-off; the repository itself holds no tag.
 
 Power
@@ -78,9 +78,18 @@ Verdicts
      - SIGNOFF PARTIAL, 11 passed, frozen not applicable, layout and
        timing not run on a synthesized-only netlist
 
+   * - ``srch`` and ``srch_sky130``
+     - run V7: ``make signoff`` in a clean clone of commit ca5bc1b
+     - exit status 0; ``srch`` SIGNOFF PASS, 30 passed, record 18 of 18;
+       ``srch_sky130`` PARTIAL, 11 passed; own checks passed; every figure
+       equal to V6's
+   * - ``srch``, SG13G2
+     - ``signoff run signoff/srch.toml --release`` on V7's build
+     - SIGNOFF PASS, 30 passed, record 18 of 18, nothing held open;
+       not applicable: frozen, rebuilt, levels, faults
+
 The ``--release`` run on V6's build was started, but the machine stopped
-before its verdict was kept. The clean ``make signoff`` at the release
-commit and the release run are made again as run V7.
+before its verdict was kept, and it was run again on V7's build.
 
 Figures
 =======

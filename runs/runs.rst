@@ -293,3 +293,12 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - 1,039,809 (sign-off)
      - v6-release-2.0-closing-run.rst
+   * - V7
+     - ``make signoff`` in a clean clone of release commit ca5bc1b, exit status 0; SIGNOFF PASS on ``srch`` (record 18 of 18), ``srch_sky130`` PARTIAL 11 passed, own checks passed; then ``--release`` on its build
+     - +0.298 (func, slow, sign-off)
+     - 0
+     - +0.046 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - figures equal to V6
+     - v7-clean-clone.rst

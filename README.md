@@ -28,6 +28,8 @@ a clean clone of commit 7e3ee97 beside the checkout, `make eco` at the
 flow's pinned 8 threads, then `make signoff` in the same clone at commit
 f6e4f03, whose flow inputs are those of 7e3ee97, and `signoff run
 signoff/srch.toml --record` on that build, unless another run is named.
+Run V7, `make signoff` in a clean clone of the release commit ca5bc1b,
+gave every sign-off figure of this table again.
 The baseline V1 (`runs/v1-v5-power-analysis.rst`) is the same sources laid
 out with release 1.1's flow at commit ddc7573. Release 1.1's figures are in
 its release record (`runs/release-1.1.rst`), and release 1.0's in its own
@@ -72,8 +74,12 @@ hypotheses at 1.2288 Mchip/s: release 1.1 (U10, 73.23 mW) 25.89 pJ, V1
 
 ## Status
 
-Release 2.0 is the commit that first carries this status, with run V6 as its
-closing run (`runs/release-2.0.rst`). Release 1.1's RTL, model, testbench
+Release 2.0 is commit ca5bc1b, with run V6 as its closing run
+(`runs/release-2.0.rst`). Run V7 (`runs/v7-clean-clone.rst`), `make
+signoff` in a clean clone of ca5bc1b beside the lock, exited with status
+0: SIGNOFF PASS on `srch` (30 passed, record 18 of 18), every function
+and logic check of `srch_sky130` passed (PARTIAL, 11 passed, layout not
+run), and every own check passed, with every figure equal to V6's. Release 1.1's RTL, model, testbench
 and test vectors were taken into `rtl/`, `model/`, `tb/` and `tests/cases/`
 at commit ddc7573, each file equal to the patched copy of release 1.1 but
 for the bench's vector paths, and the ECO's patches, levels and scripts
@@ -93,7 +99,7 @@ and their figures stay in their release records (`runs/release-1.0.rst`,
 |---|---|---|---|
 | 1.0 | bb855c8 (b9b1b3d adds only the record of its rebuild R1) | B10, rebuilt as R1 and R3 | `make eco`, then `make handoff` |
 | 1.1 | aee8977 | U10, rebuilt as U11 | `make eco1`, then `make handoff` |
-| 2.0 | the commit that adds this row | V6 | `make eco`, then `make handoff` |
+| 2.0 | ca5bc1b | V6, rebuilt as V7 | `make eco`, then `make handoff` |
 
 `make signoff` at the commit of release 1.0 or 1.1 rebuilds and signs off
 that release. Its lock check then fails if the clone stands beside the
@@ -131,6 +137,14 @@ with this netlist (integration notes, section Release 2.0: power
 recovery). The models are no more optimistic than flat timing at any
 compared arc (within 0.1 ps; at most 0.05 ps in V6), and pessimistic by up
 to 0.076 ns (integration notes, section Hand-off views).
+Three of sign-off's 30 mutants survive the bench (run V7's release run,
+the same count as release 1.1): an inverted bit of the energy context's
+SRAM read capture (`rtl/srch_sram_capture.sv`, line 19), the context
+SRAM wrapper's write enable stuck at 1 (`rtl/ihp/srch_sram_1p512x32.sv`,
+line 17), and bit 5 of the dispatcher's round register stuck at 0
+(`rtl/srch_sched_dispatch.sv`, line 489). The bench that would need a
+better test is release 1.1's and is locked, so release 2.0 adds none; they
+stay listed here.
 
 ## Hand-off views
 
