@@ -55,7 +55,7 @@ flow_constraints := $(addprefix flow/constraints/,srch_flow.sdc srch_func.sdc sr
 
 synth_hash := $(call digest,$(RTL_SG13G2) flow/srch/config.mk $(flow_constraints),$(platform_hash) $(NUM_CORES) $(SRCH_LANES))
 floorplan_hash := $(call digest,$(addprefix flow/scripts/,floorplan.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl scan_replace.tcl),$(synth_hash))
-place_hash := $(call digest,$(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl),$(floorplan_hash))
+place_hash := $(call digest,$(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl spares.tcl),$(floorplan_hash))
 cts_hash := $(call digest,$(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl),$(place_hash))
 route_hash := $(call digest,flow/scripts/global_route.tcl,$(cts_hash))
 final_hash := $(call digest,,$(route_hash))
@@ -180,7 +180,20 @@ check-floorplan: $(own_layout)
 	SRCH_DB=$(own_layout_db) SRCH_CONFIG=flow/srch/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-# The check must reject a macro turned R90.
+# A case edits a copy of the database, and the check must fail on it with
+# the given line.
+define floorplan_case
+	SRCH_DB=$(own_layout_db) SRCH_BAD_DB=$(own_checks)/$(1).odb \
+	  openroad -exit -no_init -no_splash tests/cases/$(1).tcl
+	SRCH_DB=$(own_checks)/$(1).odb SRCH_CONFIG=flow/srch/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(own_checks)/$(1).log; \
+	status=$$?; cat $(own_checks)/$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL: $(2)$$' $(own_checks)/$(1).log; then \
+	  echo "check_floorplan passed the case $(1)"; exit 1; fi
+endef
+
+# The check must reject a macro turned R90, a signal net on TopMetal1, a
+# missing island, a floating spare input and a used spare flop on no chain.
 check-floorplan-case: $(own_layout)
 	mkdir -p $(own_checks)
 	SRCH_DB=$(own_layout_db) SRCH_BAD_DB=$(own_checks)/rotated_macro.odb \
@@ -188,14 +201,10 @@ check-floorplan-case: $(own_layout)
 	if SRCH_DB=$(own_checks)/rotated_macro.odb SRCH_CONFIG=flow/srch/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a rotated macro"; exit 1; fi
-	SRCH_DB=$(own_layout_db) SRCH_BAD_DB=$(own_checks)/top_metal_wire.odb \
-	  openroad -exit -no_init -no_splash tests/cases/top_metal_wire.tcl
-	SRCH_DB=$(own_checks)/top_metal_wire.odb SRCH_CONFIG=flow/srch/config.mk \
-	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(own_checks)/top_metal_wire.log; \
-	status=$$?; cat $(own_checks)/top_metal_wire.log; \
-	if [ $$status -eq 0 ] || ! grep -q '^FAIL: signal net srch_case_top_metal is routed on TopMetal1$$' \
-	  $(own_checks)/top_metal_wire.log; then \
-	  echo "check_floorplan passed a signal net on TopMetal1"; exit 1; fi
+	$(call floorplan_case,top_metal_wire,signal net srch_case_top_metal is routed on TopMetal1)
+	$(call floorplan_case,island_removed,209 spare-cell islands instead of 210)
+	$(call floorplan_case,spare_input_floating,input B of spare_5_nand0 is floating)
+	$(call floorplan_case,spare_flop_unchained,used spare flop spare_9_flop0 is on no scan chain)
 
 # per-unit cell table of the specification
 

@@ -223,8 +223,12 @@ proc chain_from {index} {
 }
 
 set lengths {}
+set chained [dict create]
 for {set index 0} {$index < 9} {incr index} {
   set cells [chain_from $index]
+  foreach cell $cells {
+    dict set chained [$cell getName] $index
+  }
   set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
   if {![llength $cells] || $out_net ni [through_buffers [[[lindex $cells end] findITerm Q] getNet]]} {
     fail "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
@@ -252,6 +256,164 @@ set longest [tcl::mathfunc::max {*}$core_lengths]
 set shortest [tcl::mathfunc::min {*}$core_lengths]
 if {$longest > 1.1 * $shortest} {
   fail "clk_core chains of $shortest to $longest flops are not balanced within 10%"
+}
+
+# spare-cell islands
+# An island is every cell named spare_INDEX_ROLE. A spare is unused while
+# each input is on a net that a tie cell drives and each output is open,
+# and used once every input is driven and its output is loaded. A used spare
+# flop must be on a chain of its own clock. Only unused spare flops are left
+# out of the chain count.
+set island_count 210
+set island_reach 100.0
+set island_masters {
+  flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 inv0 sg13g2_inv_2 inv1 sg13g2_inv_2
+  nand0 sg13g2_nand2_2 nand1 sg13g2_nand2_2 nor0 sg13g2_nor2_2 nor1 sg13g2_nor2_2
+  aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 mux sg13g2_mux2_1 xor sg13g2_xor2_1
+  buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1 diode0 sg13g2_antennanp diode1 sg13g2_antennanp
+  tielo sg13g2_tielo tiehi sg13g2_tiehi
+}
+
+proc net_driver {net} {
+  if {[llength [$net getBTerms]]} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return port }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getMaster]
+    }
+  }
+  return ""
+}
+
+set islands [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> island role]} continue
+  dict lappend islands $island $role $inst
+}
+puts "[dict size $islands] spare-cell islands"
+if {[dict size $islands] != $island_count} {
+  fail "[dict size $islands] spare-cell islands instead of $island_count"
+}
+set island_centres {}
+set unused_flops {}
+set used_spares 0
+foreach island [lsort -integer [dict keys $islands]] {
+  set cells [dict get $islands $island]
+  set found [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach {role inst} $cells {
+    set master_name [[$inst getMaster] getName]
+    dict set found $role $master_name
+    lassign [box_of $inst] left bottom right top
+    set sum_x [expr {$sum_x + ($left + $right) / 2}]
+    set sum_y [expr {$sum_y + ($bottom + $top) / 2}]
+    if {![$inst isPlaced]} {
+      fail "spare_${island}_$role is not placed"
+    }
+  }
+  lappend island_centres [list [expr {$sum_x / [dict size $found]}] [expr {$sum_y / [dict size $found]}]]
+  if {[lsort -stride 2 $found] ne [lsort -stride 2 $island_masters]} {
+    fail "island $island holds [lsort -stride 2 $found], not [lsort -stride 2 $island_masters]"
+  }
+
+  foreach {role inst} $cells {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} continue
+    set inputs 0
+    set tied 0
+    set has_output 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        incr inputs
+        set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+        if {$driver eq ""} {
+          fail "input [[$iterm getMTerm] getName] of $name is floating"
+        } elseif {$driver ne "port" && [string match sg13g2_tie* [$driver getName]]} {
+          incr tied
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        set has_output 1
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set loaded 1
+        }
+      }
+    }
+    if {$tied == $inputs && !$loaded} {
+      if {[string match sg13g2_sdf* [$master getName]]} {
+        lappend unused_flops $name
+      }
+      continue
+    }
+
+    # used
+    incr used_spares
+    if {$has_output && !$loaded} {
+      fail "used spare $name drives no load"
+    }
+    if {[string match sg13g2_sdf* [$master getName]]} {
+      set root [clock_root [$inst findITerm CLK]]
+      if {$root eq ""} {
+        fail "used spare flop $name has no clock from a port"
+      } elseif {![dict exists $chained $name]} {
+        fail "used spare flop $name is on no scan chain"
+      } else {
+        set chain [dict get $chained $name]
+        set chain_clock [expr {$chain < 8 ? "clk_core" : "hclk"}]
+        if {$root ne $chain_clock} {
+          fail "used spare flop $name on $root is on chain $chain of $chain_clock"
+        }
+      }
+    }
+  }
+}
+puts "$used_spares spares in use, [llength $unused_flops] unused spare flops"
+
+# Every other scan flop is on a chain.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $chained $name]} continue
+  if {$name in $unused_flops} {
+    puts "left out of the chains: $name, an unused spare with tied inputs and open output"
+    continue
+  }
+  fail "scan flop $name is on no chain"
+}
+
+# reach
+# The farthest logic cell from its nearest island, in a straight line from
+# the island's centre.
+set farthest 0.0
+set farthest_name ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+  lassign [box_of $inst] left bottom right top
+  set x [expr {($left + $right) / 2}]
+  set y [expr {($bottom + $top) / 2}]
+  set nearest 1e9
+  foreach centre $island_centres {
+    set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+}
+puts [format "farthest cell from an island: %s at %.1f um" $farthest_name $farthest]
+if {$farthest > $island_reach} {
+  fail [format "%s is %.1f um from the nearest island, over %.0f um" $farthest_name $farthest $island_reach]
 }
 
 # routing layers

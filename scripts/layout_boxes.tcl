@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
   set kind other
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match spare_* $name]} {
+    set kind spare
   } elseif {[string match clkbuf* $name] || [string match clk* $name]} {
     set kind clock
   } else {

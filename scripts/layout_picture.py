@@ -7,6 +7,7 @@ palette = {
     "u_array/u_delay_line": 0x17becf, "u_array/u_energy": 0x2ca02c, "u_array/u_sorter": 0xd62728,
     "u_array/u_buffer": 0xff7f0e, "u_array": 0x9467bd, "u_sched": 0x8c564b, "u_report": 0xe377c2,
     "u_regs": 0xbcbd22, "u_passthru": 0xffbb00, "u_ahb": 0x7f7f00, "macro": 0x808080,
+    "spare": 0x0000ff,
 }
 
 # legend, filled column by column
@@ -22,6 +23,7 @@ labels = {
     "u_passthru": "u_passthru",
     "u_ahb": "u_ahb",
     "macro": "SRAM macros",
+    "spare": "spare-cell islands",
     "clock": "clock tree",
     "other": "top-level cells",
 }
@@ -84,7 +86,7 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
 
-# macros last, so they stay on top
+# macros and then spares last, so they stay on top
 for kind in palette:
     if kind not in layers:
         continue
