@@ -175,9 +175,14 @@ check-netlists-case: $(own_sky130)
 	if tclsh scripts/check_netlist.tcl $(own_checks)/mixed_kits.v sky130; then \
 	  echo "check_netlist passed an SG13G2 cell in the sky130 netlist"; exit 1; fi
 
-.PHONY: check-floorplan check-floorplan-case
+.PHONY: check-floorplan check-floorplan-final check-floorplan-case
 check-floorplan: $(own_layout)
 	SRCH_DB=$(own_layout_db) SRCH_CONFIG=flow/srch/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# the same targets on the final database, routed wires and islands included
+check-floorplan-final: $(own_variant)
+	SRCH_DB=$(own_final_db) SRCH_CONFIG=flow/srch/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # A case edits a copy of the database, and the check must fail on it with

@@ -293,3 +293,70 @@ testbench and the kit's Liberty. The runs named below are recorded in
        the pending file with its cause. Release 2.0 reaches its power goal
        without an RTL change, so no such mutant exists.
      - ``mutants`` at every landing and at the release run
+
+Release 2.1
+===========
+
+The plan's section on the spare cells of release 2.1, with the sketch of
+the metal-only change that follows it, was reviewed in the same way
+against the macro placement script, the bench's vector generator, the
+kit's SRAM model and the antenna rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The free rows cover about 2.13 mm2, so a grid of 130 um that drops
+       the points on macros gives 127 to 141 islands, and the 40 um of rows
+       in each sample-buffer pin channel fall between the grid's rows. The
+       capture flops at the ``smp_`` mouth are then about 330 um from a
+       spare, past a macro.
+     - serious
+     - A grid point on a macro or halo moves to the nearest free row, and
+       each pin channel gets islands at most 130 um apart along it. The
+       count, area and distance come from the script's own result
+       (specification, section Spare-cell islands).
+     - the island items of the floorplan check (count, cells, farthest
+       logic cell) on the placed database in CI and on the closing run's
+       final database, with the case ``island_removed``
+   * - S2
+     - On the database of a metal-only change the spares that it uses have
+       inputs off the tie nets and loaded outputs, so a rule of "every
+       spare input tied, every output open" fails there by construction.
+       Leaving every ``spare_`` flop out of the chain count also passes a
+       used spare flop that was never stitched, and full scan is lost with
+       no check failing.
+     - serious
+     - A spare is unused only while all inputs are tied and all outputs
+       open. A used spare must have every input driven and its output
+       loaded, and a used spare flop must be on a chain of its clock. Only
+       unused spare flops are left out of the chain count, by name.
+     - the floorplan check with the cases ``spare_input_floating`` and
+       ``spare_flop_unchained``
+   * - S3
+     - Two of the three mutants that survive the bench cannot change an
+       output: the dispatcher's 1x round count never exceeds 31, and a read
+       enable raised during a write gives the kit model's write-through,
+       whose data the capture ignores.
+     - minor
+     - Each survivor is examined. One that can change an output gets a test
+       from the specification, and one that cannot is listed in the README
+       with the case that shows it. The design is not changed to remove a
+       mutant. All three survivors of release 2.0 were found unable to
+       change an output in functional mode.
+     - ``mutants`` of the release run, and ``make mutant-proofs``
+   * - S4
+     - A metal-only change of about fifteen gates runs nets of 130 to
+       260 um, past what a flop's or a delay cell's input allows at the
+       cumulative antenna ratio, and it cannot insert a diode.
+     - minor
+     - Every island holds two ``sg13g2_antennanp``, and the change repairs
+       antennas with jumpers first and then with those cells.
+     - the floorplan check's cell list of every island; the antenna check
+       of the metal-only change itself

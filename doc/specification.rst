@@ -670,6 +670,92 @@ the east edge between it and the spine, so that the link's registers, the
 SRAM's pins and the ports lie together. Every macro is R0 or MX with its
 pins toward the logic, never rotated, and has a 20 um halo.
 
+Spare-cell islands
+------------------
+
+From release 2.1 the layout holds islands of spare cells, so that a later
+change of the function can be made in the metal layers alone. The islands
+are placed by the placement stage after repair and before detailed
+placement, which legalizes them with the logic. Every spare is named
+``spare_INDEX_ROLE``, and its island's tie nets ``spare_INDEX_low`` and
+``spare_INDEX_high``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+     - Inputs tied
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``D``, ``SCD``, ``SCE`` and ``CLK`` low, ``RESET_B`` high
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_2``
+     - 2
+     - low
+   * - ``nand0``, ``nand1``
+     - ``sg13g2_nand2_2``
+     - 2
+     - low
+   * - ``nor0``, ``nor1``
+     - ``sg13g2_nor2_2``
+     - 2
+     - low
+   * - ``aoi``, ``oai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - low
+   * - ``mux``, ``xor``
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - low
+   * - ``buf``, ``delay``
+     - ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - low
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - 2
+     - low
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - none (they drive the tie nets)
+
+An island covers 292 um2. Its twelve gates and two flops hold a change
+of the size planned for release 2.2 (two flops and about fifteen gates at
+the register bank) in two islands, and the islands near the register bank
+lie at most one grid pitch apart. A metal-only change cannot add a diode,
+so the two antenna cells serve the nets that it reroutes where a jumper
+does not mend the ratio. Outputs stay open. The gates, the tie cells, the
+diodes and the tie nets are ``dont_touch``, so repair neither removes nor
+resizes them nor buffers a tie net. The flops are not, because the tree
+builder stops on a ``dont_touch`` flop. Their clock is tied low, so they
+stay off the clock tree and draw no clock power, and they are left out of
+the scan chains, which are stitched before the islands are placed.
+
+The islands stand on a grid that divides the core into 18 x 11 cells of
+126.5 x 129.6 um, one island at the centre of each. A centre that falls on
+a macro or its halo moves to the nearest point of a free row, which keeps a
+spare within reach of the logic along the macros' edges. The rows of the
+two sample-buffer pin channels lie between the grid's centres, so each
+channel, between an R0 macro and the MX macro below it, gets islands of its
+own, at most 130 um apart along it. This gives 198 grid islands, 77 of them
+moved off a macro or halo, and 12 channel islands, 210 in all, with 61,345
+um2 of cells (5.9% of release 2.0's cell area). In the placed database the
+farthest logic cell lies 91.7 um in a straight line from the centre of its
+nearest island, and the floorplan check holds that distance to 100 um.
+
+A spare is unused while every input is on a tie net and every output is
+open. A used spare has every input on a driven net (its island's tie nets
+count, so a gate can keep a constant input) and its output loaded, and a
+used spare flop must be on a scan chain of its clock. Only unused spare
+flops are left out of the chain count, each by name. The floorplan check
+holds these rules, so that it serves the database of a metal-only change as
+well as release 2.1.
+
 Power grid
 ==========
 

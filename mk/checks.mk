@@ -36,5 +36,5 @@ signoff-srch_sky130: synth-sky130
 	signoff run signoff/srch_sky130.toml --only lock,function,logic --out $(BUILD_DIR)/signoff/srch_sky130
 
 .PHONY: own-checks
-own-checks: check-floorplan check-floorplan-case check-netlists check-netlists-case scan-shift scan-shift-case xcheck xcheck-case \
+own-checks: check-floorplan check-floorplan-final check-floorplan-case check-netlists check-netlists-case scan-shift scan-shift-case xcheck xcheck-case \
   check-clocks check-clocks-case check-map check-map-case check-unit-table check-unit-table-case unit-table-case

@@ -128,3 +128,44 @@ check-models-case: $(own_handoff)
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL: srch_func_slow.lib: the setup figure of pk_ready is .* better than flat' \
 	  $(own_checks)/check-models-case.log; then \
 	  echo "the model comparison passed the slow func model without derates"; exit 1; fi
+
+# proofs behind the surviving mutants
+# Each proof must end PASS at 24, 32 and 40 lanes, and its case, with a
+# false claim, must end FAIL on that claim. sby is run from the project
+# root, since its file lists name the RTL from there.
+formal_runs = $(own_checks)/mutant-proofs
+
+define formal_run
+	start=$$(date +%s); \
+	PDK_ROOT=$(PDK_ROOT) sby -f -d $(formal_runs)/$(1)_$(2) tests/formal/$(1).sby $(2) > $(formal_runs)/$(1)_$(2).log 2>&1; \
+	status=$$?; result=$$(cut -d' ' -f1 $(formal_runs)/$(1)_$(2)/status 2>/dev/null); \
+	echo "$(1) $(2): $${result:-no status}, rc $$status, $$(( $$(date +%s) - start )) s"; \
+	grep 'failed assertion' $(formal_runs)/$(1)_$(2).log
+endef
+
+# An undecided proof fails the target, as does a run that ends in an error.
+define formal_proof
+	$(call formal_run,$(1),$(2)); \
+	if [ $$status -ne 0 ] || [ "$$result" != PASS ]; then \
+	  tail -n 20 $(formal_runs)/$(1)_$(2).log; echo "the proof $(1) $(2) did not pass"; exit 1; fi
+endef
+
+define formal_case
+	$(call formal_run,$(1),$(2)); \
+	if [ $$status -ne 2 ] || [ "$$result" != FAIL ] || \
+	  ! grep -q 'summary:  *failed assertion .*[.]$(3) at ' $(formal_runs)/$(1)_$(2).log; then \
+	  tail -n 20 $(formal_runs)/$(1)_$(2).log; echo "the proof $(1) did not fail its case $(2) on $(3)"; exit 1; fi
+endef
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	rm -rf $(formal_runs)
+	mkdir -p $(formal_runs)
+	$(call formal_proof,dispatch_round,lanes24)
+	$(call formal_proof,dispatch_round,lanes32)
+	$(call formal_proof,dispatch_round,lanes40)
+	$(call formal_proof,energy_context,lanes24)
+	$(call formal_proof,energy_context,lanes32)
+	$(call formal_proof,energy_context,lanes40)
+	$(call formal_case,dispatch_round,round_bit1,round_bit)
+	$(call formal_case,energy_context,same_edge,context_loaded)
