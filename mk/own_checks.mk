@@ -7,7 +7,8 @@ xcheck_netlist = $(own_synth_netlist)
 scan-shift: $(own_layout)
 	tclsh scripts/scan_shift.tcl $(scan_netlist) $(own_checks)/scan-shift
 
-# The shift must fail on chains 1 and 2 with their scan inputs swapped.
+# The shift must fail on chains 1 and 2 with their scan inputs swapped, and
+# on a used spare flop that is on no chain.
 scan-shift-case: $(own_layout)
 	mkdir -p $(own_checks)
 	tclsh scripts/scan_shift.tcl $(scan_netlist) $(own_checks)/scan-shift-case \
@@ -15,6 +16,13 @@ scan-shift-case: $(own_layout)
 	status=$$?; cat $(own_checks)/scan-shift-case.log; \
 	if [ $$status -ne 1 ] || ! grep -q 'bits wrong$$' $(own_checks)/scan-shift-case.log; then \
 	  echo "scan_shift did not report the swapped scan inputs"; exit 1; fi
+	SRCH_DB=$(own_layout_db) SRCH_BAD_DB=$(own_checks)/scan_spare_unchained.odb \
+	  openroad -exit -no_init -no_splash tests/cases/spare_flop_unchained.tcl
+	tclsh scripts/scan_shift.tcl $(own_checks)/scan_spare_unchained.odb $(own_checks)/scan-shift-spare \
+	  > $(own_checks)/scan-shift-spare.log; \
+	status=$$?; grep -v '^left out' $(own_checks)/scan-shift-spare.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^scan shift: 1 scan flops are on no chain$$' $(own_checks)/scan-shift-spare.log; then \
+	  echo "scan_shift passed a used spare flop on no chain"; exit 1; fi
 
 xcheck: $(own_synth)
 	tclsh scripts/xcheck.tcl $(xcheck_netlist) $(own_checks)/xcheck

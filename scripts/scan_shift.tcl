@@ -60,10 +60,33 @@ foreach statement [split $text ";"] {
     }
   }
   if {[string match sg13g2_sdf* $type]} {
-    dict set scan_flops $name 1
+    dict set scan_flops $name $pins
   }
 }
 puts "scan shift: [dict size $scan_flops] scan flops in $netlist"
+
+# An unused spare flop, with every input on a tie cell and its output open,
+# stays off the chains. A used one must be on a chain like any other.
+set spare_flops {}
+dict for {name pins} $scan_flops {
+  if {![string match spare_* $name]} continue
+  set unused [expr {![dict exists $pins Q] || [dict get $pins Q] eq ""}]
+  foreach pin {D SCD SCE CLK RESET_B} {
+    set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+    set tied 0
+    if {$net ne "" && [dict exists $drivers $net]} {
+      set tied [string match sg13g2_tie* [lindex [dict get $drivers $net] 0 0]]
+    }
+    if {!$tied} {
+      set unused 0
+    }
+  }
+  if {$unused} {
+    lappend spare_flops $name
+    puts "left out of the chains: $name, an unused spare with tied inputs and open output"
+  }
+}
+puts "scan shift: [llength $spare_flops] unused spare flops left out of the chains"
 
 # chains, traced back from each scan_out
 set failures 0
@@ -131,7 +154,12 @@ for {set chain 0} {$chain < 9} {incr chain} {
     incr failures
   }
 }
-set unchained [expr {[dict size $scan_flops] - [dict size $chained]}]
+set unchained 0
+dict for {name pins} $scan_flops {
+  if {![dict exists $chained $name] && $name ni $spare_flops} {
+    incr unchained
+  }
+}
 if {$unchained > 0} {
   puts "scan shift: $unchained scan flops are on no chain"
   incr failures
