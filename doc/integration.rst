@@ -619,6 +619,131 @@ latency: the chip must take the release 2.0 models and its parasitics,
 never those of release 1.x, for this netlist. Setup at slow is +0.298 ns
 and hold at fast +0.046 ns inside the block.
 
+Release 2.1: spare-cell islands
+===============================
+
+Release 2.1 carries release 2.0's function, RTL, ports, pins, outline,
+supplies and constraints, and is laid out again with 210 islands of spare
+cells, so that later changes of the function can be made on the release
+2.1 base in the metal layers alone (specification, section Spare-cell
+islands). The figures here come from its closing run W1 and that run's
+sign-off and own checks.
+
+Every island holds the 18 cells below, each named ``spare_INDEX_ROLE``
+with an index from 0 to 209, and two tie nets, ``spare_INDEX_low`` and
+``spare_INDEX_high``, which its tie cells drive. Every other output is
+left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Roles
+     - Cell
+     - Inputs
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbpq_1``
+     - ``D``, ``SCD``, ``SCE`` and ``CLK`` low, ``RESET_B`` high
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_2``
+     - low
+   * - ``nand0``, ``nand1``
+     - ``sg13g2_nand2_2``
+     - low
+   * - ``nor0``, ``nor1``
+     - ``sg13g2_nor2_2``
+     - low
+   * - ``aoi``, ``oai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - low
+   * - ``mux``, ``xor``
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - low
+   * - ``buf``, ``delay``
+     - ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - low
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - low
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - none, they drive ``spare_INDEX_low`` and ``spare_INDEX_high``
+
+The gates, the tie cells, the diodes and the tie nets are ``dont_touch``
+in the block's database. The flops are not, because the clock-tree
+builder stops on a ``dont_touch`` flop, and their clock, tied low, keeps
+them off the tree. The scan chains are stitched before the islands are
+placed, so the 420 unused spare flops are on no chain, and the floorplan
+and scan-shift checks leave each of them out of the chain count by name.
+In W1, chains 0 to 7 hold 1,009 flops each on ``clk_core`` and chain 8
+holds 88 on ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run W1
+   * - Cells in the islands
+     - 3,780, with 61,345 um2 of cell area, 5.9% of release 2.0's cell
+       area of 1,039,809 um2
+   * - Cell area of the block (sign-off)
+     - 1,100,580 um2
+   * - Power of the spares at the workload (sign-off's
+       ``power/instances.tsv``)
+     - 0.74 uW, leakage only
+   * - Farthest logic cell from the centre of its nearest island
+     - 91.7 um in a straight line, in the placed and in the final database
+
+The spares are in ``srch.gds`` and ``srch.v``, and their tie nets in the
+SPEF. In the netlist each spare but the tie cells is an instance of its
+master with every input on its island's tie net and no output connected,
+for example::
+
+  sg13g2_nand2_2 spare_7_nand0 (.A(spare_7_low),
+     .B(spare_7_low));
+
+The ``dont_touch`` marks stay in the block's database, and neither the
+netlist nor the constraints carry them. No spare has a path to or from a
+port, so the Liberty models, whose arcs run between ports, are not
+affected by them, and no spare name occurs in W1's models, constraints or
+abstract.
+
+The figures that the chip sees compare with release 2.0's as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off and ``make check-clocks``)
+     - Release 2.0 (V6)
+     - Release 2.1 (W1)
+   * - Power at the workload, typical, ``func``
+     - 55.26 mW
+     - 55.30 mW
+   * - Setup, ``func``, slow
+     - +0.298 ns
+     - +0.460 ns
+   * - Hold, ``func``, fast
+     - +0.046 ns
+     - +0.048 ns
+   * - Mean clock arrival at the registers, slow
+     - 2.291 ns
+     - 2.252 ns
+   * - Port register skew, slow
+     - 0.219 ns
+     - 0.175 ns
+   * - Clock-pin slew at typical
+     - 124 ps
+     - 129.9 ps
+   * - SRAM clocks ahead of the registers' mean, slow
+     - 1.225 to 1.456 ns
+     - 1.167 to 1.445 ns
+   * - Static IR drop
+     - 0.402%
+     - 0.408%
+
+The clock-to-output and setup figures of the Liberty models move with the
+registers' clock arrival, so the chip must take release 2.1's models and
+parasitics with its netlist, never those of an earlier release.
+
 Hand-off views
 ==============
 
@@ -626,12 +751,13 @@ Hand-off views
 final database of the repair stage (``make eco``). The views are written
 into a folder that ends in ``.partial``, which takes the final name only
 once every view is complete and has passed the script's own checks. The
-views of release 1.0 and 1.1 are written by ``make handoff`` in a
+views of releases 1.0, 1.1 and 2.0 are written by ``make handoff`` in a
 checkout of their commits (README, section Status), where release 1.1
-writes them from the database of its ECO. Release 1.1 keeps release
-1.0's ports, pins, outline and constraints, so the two sets of views
-differ only inside the block. The section "Release 1.1: the ECO eco1"
-gives what that ECO changed.
+writes them from the database of its ECO. Every later release keeps
+release 1.0's ports, pins, outline and constraints, so the sets of views
+differ only inside the block. The sections on releases 1.1, 2.0 and 2.1
+above give what each changed, and release 2.1's views also hold its spare
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -684,53 +810,57 @@ gives what that ECO changed.
      - as the func models
      - as the func models, and constraints at the functional inputs
 
-The figures in this section come from ``make handoff`` on the ECO database
-of release 1.0's closing run B10, and from that run's sign-off (``make
-signoff``) on the same database, except where a subsection names another
-build. On release 2.0's database (run V6) the abstract check found the 427
-signal pins clear, the netlist and parasitics equalled sign-off's (largest
-relative difference 5.0e-06), and the 138 model figures were at most 0.05
-ps optimistic and up to 0.076 ns pessimistic against flat timing.
+The figures in this section come from ``make handoff`` on the final
+database of release 2.1's closing run W1, from that run's sign-off
+(``signoff run signoff/srch.toml --record``, SIGNOFF PASS) and from the
+own checks on the same database. Where a subsection gives a study that was
+made once on an older database, it names that database, and the study was
+not repeated on W1. On W1 the abstract check found the 427 signal pins
+clear, the netlist and parasitics equalled sign-off's (largest relative
+difference 5.0e-06), and the 138 model figures were at most 0.05 ps
+optimistic and up to 0.079 ns pessimistic against flat timing.
 
 Abstract
 --------
 
-The signal pins are 0.20 um wide and 0.72 um deep at the die edge, on
-Metal3 on the west and east sides and on Metal4 on the south and north
-sides, at a pitch of at least 1.26 um (Metal3) and 1.44 um (Metal4).
-Metal1 to Metal5 are obstructed over the whole block except for one
-cut-out for each signal pin, which runs from the die edge to 0.21 um past
-the pin's inner end and clears the pin by 0.21 um on either side, so it is
-0.62 um wide and 0.93 um deep. 0.21 um is the minimum spacing of both
-layers. Their spacing tables ask 0.24 um beside wide metal only for
+In run W1's abstract the signal pins are 0.20 um wide and 0.72 um deep at
+the die edge, on Metal3 on the west and east sides and on Metal4 on the
+south and north sides, at a pitch of at least 1.26 um (Metal3) and 1.44 um
+(Metal4). Metal1 to Metal5 are obstructed over the whole block except for
+one cut-out for each signal pin, which runs from the die edge to 0.21 um
+past the pin's inner end and clears the pin by 0.21 um on either side, so
+it is 0.62 um wide and 0.93 um deep. 0.21 um is the minimum spacing of
+both layers. Their spacing tables ask 0.24 um beside wide metal only for
 parallel runs of 1 um or more, which a cut-out 0.93 um deep does not give.
 Between the cut-outs of pins at the minimum pitch, 0.64 um of Metal3 and
-0.82 um of Metal4 stay obstructed. A chip router therefore reaches each pin
-along its own track from outside the block, and sees nothing else of the
-block below TopMetal2. TopMetal1 carries no obstruction, because its
+0.82 um of Metal4 stay obstructed. A chip router therefore reaches each
+pin along its own track from outside the block, and sees nothing else of
+the block below TopMetal2. TopMetal1 carries no obstruction, because its
 straps are the ``VDD`` and ``VSS`` pins.
 
 ``make check-lef`` reads the written abstract and fails when an
 obstruction comes closer than the layer's minimum spacing to a signal pin
 or to the strip between the pin and the nearest die edge, or when any
 metal of the layout on an obstructed or pin layer is left open without
-belonging to a pin. On this build it reported::
+belonging to a pin. On run W1 it reported::
 
   check_lef: 278 signal pins on Metal3 clear by 0.21 um, 149 signal pins on
   Metal4 clear by 0.21 um, no other metal of Metal1, Metal2, Metal3, Metal4,
   Metal5, TopMetal1 exposed
 
 ``make check-lef-case`` puts the pins back under whole-layer obstructions,
-as ``write_abstract_lef -bloat_occupied_layers`` writes them, and the check
-failed on all 427 signal pins, for example::
+as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run W1
+the check failed on all 427 signal pins, for example::
 
   FAIL: dec_in_data[0]: the Metal3 obstruction comes within 0.21 um of the pin
   or its access from the west edge, at (0,650.27;0.93,650.89)
 
-In a trial chip of six nets, OpenROAD's detailed router connected pins on
-all four sides without a violation through either abstract, because it
-reaches a pin under an obstruction as well, so it cannot tell the two
-apart. Pin access by the chip's own router was not tried.
+Pin access was tried once, during release 1.0 with that release's
+abstract, and not on W1. In a trial chip of six nets, OpenROAD's detailed
+router connected pins on all four sides without a violation through either
+abstract, because it reaches a pin under an obstruction as well, so it
+cannot tell the two apart. Pin access by the chip's own router was not
+tried.
 
 Netlist and parasitics
 ----------------------
@@ -742,9 +872,11 @@ it extracts afresh in one OpenRCX run with the kit's rules
 cut layers' resistance to the kit's values (22 ohm for Cont, 20 ohm for
 Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2), which the flow's
 database holds at the platform's ``set_layer_rc`` values (2, 0.4 and
-0.22 ohm). The extracted resistances are the same either way. Sign-off
-then writes the one extraction for every corner, scaled only in the
-capacitance unit line, and leaves resistance unscaled:
+0.22 ohm). The extracted resistances are the same either way, and on run
+W1 every resistance of the hand-off SPEF equalled sign-off's. Sign-off then
+writes the one extraction for every corner, scaled only in the capacitance
+unit line, and leaves resistance unscaled. The figures below are those of
+run W1:
 
 .. list-table::
    :header-rows: 1
@@ -758,21 +890,21 @@ capacitance unit line, and leaves resistance unscaled:
    * - slow
      - 1.12 PF
      - 1.12
-     - 527.3559
-     - 527.3559
-     - 0.169739
+     - 543.9286
+     - 543.9286
+     - 0.168675
    * - fast
      - 0.88 PF
      - 0.88
-     - 414.3511
-     - 414.3511
-     - 0.133367
+     - 427.3725
+     - 427.3725
+     - 0.132531
    * - typ
      - 1 PF
      - 1
-     - 470.8535
-     - 470.8535
-     - 0.151553
+     - 485.6505
+     - 485.6505
+     - 0.150603
 
 The hand-off SPEF comes from the same extraction, with the scale written
 into every ground and coupling capacitance and a unit of 1 PF, because an
@@ -780,15 +912,18 @@ integrator's tools may not expect a scaled unit. ``make check-handoff``
 compares every line of each hand-off SPEF with sign-off's of the same
 corner, capacitances as value times unit. Names differ only in the
 hierarchy divider: sign-off writes ``|`` and plain slashes, the hand-off
-``/`` and escaped slashes, as in the netlist. On this build every
-capacitance agreed to within 5e-6 of its value, the rounding to six digits,
-and every other line was equal. ``make check-handoff-case`` offers the
-typical SPEF as the slow one, which failed at the first capacitance.
+``/`` and escaped slashes, as in the netlist. On run W1 each hand-off SPEF
+held 67,317 nets in 2,613,219 lines, every capacitance agreed to within
+5.0e-6 of its value, the rounding to six digits, and every other line was
+equal. ``make check-handoff-case`` offers the typical SPEF as the slow one,
+which on W1 failed at the first capacitance.
 
 The netlist leaves out only the cells without a signal pin (fill). It
-keeps the 92 antenna diodes, whose pins sign-off times on the nets and the
-SPEF holds, and ``make check-handoff`` found it equal, byte for byte, to
-the netlist that sign-off wrote from its export.
+keeps the antenna diodes, whose pins sign-off times on the nets and the
+SPEF holds. In run W1 these are 499 ``sg13g2_antennanp``: 79 of the
+antenna repair and the 420 of the spare-cell islands. ``make
+check-handoff`` found W1's netlist equal, byte for byte, to the netlist
+that sign-off wrote from its export.
 
 Timing models
 -------------
@@ -837,18 +972,22 @@ steps:
   block's own latest arrival in flat timing, without derates. The chip's
   derates then give flat timing's latest arrival, and its earliest one to
   within the difference between flat timing's early and late slews along
-  the path. ``write_timing_model``'s own tables lay up to 0.05 ns below
-  flat timing at 20 fF.
+  the path. ``write_timing_model``'s own tables lay up to 0.061 ns below
+  flat timing's latest arrival at 20 fF (run W1, slow, func, at
+  ``dec_out_valid``).
 * Pins. A chip times the SDC's driving cells into the model's pins as
   lumped capacitances, where flat timing times them into the block's
   wires and counts part of the wire's delay with the driver.
   ``handoff_clock.tcl`` reads each model under a one-cell top, takes the
   clock's delay into the model's pin out of the clock-to-output values,
   and moves each setup and hold value by the difference at its input and
-  its clock, derated as above. Flat timing saw the inputs up to 0.052 ns
-  earlier at their loads than the model and the chip together (slow,
-  func), and ``clk_core`` 0.042 ns later at its root (0.280 ns against
-  0.238 ns at slow).
+  its clock, derated as above. In run W1, flat timing saw every input,
+  the clock ports included, between 0.059 ns earlier and 0.00015 ns later
+  at its loads than the model and the chip together (slow, func), and the
+  chip's delay into the model's ``clk_core`` pin was 0.219 ns (rise, slow).
+  On the release 1.0 database rebuilt at commit 5c8ef20, ``clk_core`` was
+  0.042 ns later at its root in flat timing (0.280 ns against 0.238 ns at
+  slow). The figure of ``clk_core`` alone was not taken on W1.
 
 Every ``make handoff`` compares the models with flat timing. Each model is
 read into OpenSTA under a one-cell top with its mode's hand-off SDC, less
@@ -862,9 +1001,10 @@ when any of these figures is better than flat timing's by more than
 0.1 ps: a larger slack, an earlier latest or a later earliest arrival.
 0.1 ps is allowed because one clock-to-output table serves both the
 earliest and the latest arrival, while flat timing carries a path's own
-early and late slews, which part the two by up to 0.08 ps here. A failed
-comparison fails ``make handoff`` once every model is compared, and the
-views stay in ``build/handoff.partial``. The full table of 23 ports, three
+early and late slews, which in run W1 left the earliest arrivals up to
+0.05 ps optimistic (``irq`` at slow, func). A failed comparison fails
+``make handoff`` once every model is compared, and the views stay in
+``build/handoff.partial``. The full table of 23 ports, three
 corners and both modes goes to
 ``build/srch/reports/ihp-sg13g2/srch/eco/handoff_models.rpt``, with the
 figures in ns and how much slower each model is.
@@ -872,16 +1012,67 @@ figures in ns and how much slower each model is.
 ``make check-models-case`` writes the slow func model as
 ``write_timing_model`` leaves it, with
 ``tests/cases/model_without_derate.tcl``, and expects the comparison to
-fail on it at the setup slack of ``pk_ready``. On the build below it
-failed on 27 of the model's 34 figures, at ``pk_ready`` by 0.224 ns.
+fail on it at the setup slack of ``pk_ready``. On run W1 it failed on 27
+of the model's 34 figures: every setup and hold figure of the ten inputs,
+by up to 0.196 ns (hold of ``smp_1x_data[0]``) and by 0.195 ns at the
+setup of ``pk_ready``, and the latest arrival at each of the seven
+outputs, by up to 0.061 ns (``dec_out_valid``).
 
-The figures below come from the hand-off stage, run with the recipe of
-``make handoff``, on the release 1.0 database rebuilt at commit 5c8ef20
-(the flow stages of tag ``v1.0``), with the scripts of this section. "Before" is the models as release 1.0 wrote them
-(``make check-models-case``'s model, for every mode and corner), timed
-against the same flat figures. Each cell gives the worst figure of its kind
-in ns, as how much slower the model is than flat timing; a negative value
-is optimistic.
+The models of run W1 compare with flat timing as below. Each cell gives
+the range over the compared inputs of how much smaller the model's slack
+is than flat timing's, in ns, with the port at either end. At the outputs,
+every latest arrival equalled flat timing's to within 0.005 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Input setup slack
+     - Input hold slack
+   * - slow
+     - func
+     - 0.01737 (``hsel``) to 0.05350 (``dec_in_data[0]``)
+     - 0.01485 (``hsel``) to 0.07448 (``st_1x_load``)
+   * - slow
+     - shift
+     - 0.00525 (``scan_in[7]``) to 0.04182 (``scan_in[8]``)
+     - 0.01004 (``scan_in[8]``) to 0.07857 (``scan_in[0]``)
+   * - fast
+     - func
+     - 0.00641 (``hsel``) to 0.02529 (``dec_in_data[0]``)
+     - 0.00655 (``hsel``) to 0.02888 (``st_1x_load``)
+   * - fast
+     - shift
+     - 0.00259 (``scan_in[7]``) to 0.02252 (``scan_in[0]``)
+     - 0.00316 (``scan_in[8]``) to 0.03127 (``scan_in[0]``)
+   * - typ
+     - func
+     - 0.01085 (``hsel``) to 0.03321 (``dec_in_data[0]``)
+     - 0.01018 (``hsel``) to 0.05001 (``st_1x_load``)
+   * - typ
+     - shift
+     - 0.00140 (``scan_in[7]``) to 0.02579 (``scan_in[0]``)
+     - 0.00505 (``scan_in[8]``) to 0.05219 (``scan_in[0]``)
+
+The remaining pessimism lies at the inputs, where the models of run W1
+give up to 0.079 ns less setup or hold slack than flat timing (hold of
+``scan_in[0]`` at slow, shift), 0.074 ns in func (hold of ``st_1x_load``
+at slow). It comes from the bound: 0.10 times the latency by which the
+register that sets a value is clocked before the clock's latest register,
+and the SRAMs' check values, which the bound takes for every register of
+the clock.
+
+The comparison of the models without and with the derates was made once,
+on the release 1.0 database rebuilt at commit 5c8ef20 (the flow stages of
+tag ``v1.0``), with the hand-off stage run with the recipe of ``make
+handoff`` and the scripts of this section. It was not repeated on W1,
+where only the slow func model without derates is compared, by ``make
+check-models-case`` above. "Before" is the models as release 1.0 wrote
+them (``make check-models-case``'s model, for every mode and corner),
+timed against the same flat figures, and "after" the derated models. Each
+cell gives the worst figure of its kind in ns, as how much slower the
+model is than flat timing. A negative value is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -1037,38 +1228,82 @@ is optimistic.
      - 0.0000 (``scan_out[0]``)
      - 0.000 (``scan_out[8]``)
 
-The remaining pessimism lies at the inputs, where the models give up to
-0.086 ns less setup or hold slack than flat timing (hold of ``scan_in[0]``
-at slow, shift), 0.073 ns in func. It comes from the bound: 0.10 times the
-latency by which the register that sets a value is clocked before the
-clock's latest register, and the SRAMs' check values, which the bound
-takes for every register of the clock. The outputs hold flat timing's
-arrivals to within the 0.1 ps allowed.
+On that database the derated models gave up to 0.086 ns less setup or
+hold slack than flat timing (hold of ``scan_in[0]`` at slow, shift),
+0.073 ns in func, and held flat timing's output arrivals to within the
+0.1 ps allowed.
 
 Hold at several corners
 -----------------------
 
 A session with all three corners loaded, such as the hand-off's own
-checks of ``srch_func.sdc`` or an integrator's multi-corner timing, shows
-less fast-corner hold slack than sign-off. On the release 1.0 database
-rebuilt at commit 5c8ef20, sign-off's way, one corner a session with
-``srch_func.sdc`` sourced, gave 0.0311 ns at the fast corner, as sign-off
-of runs B10 and R1 did (0.031059 ns), and the three-corner session gave
-0.0283 ns. ``srch_func.sdc`` read with the fast corner alone gave
-0.0283 ns as well, and the mean clock arrival of the registers was the same
-in the one-corner and the three-corner session (2126.87, 945.21 and
-1365.76 ps at slow, fast and typ), so no latency mixes across corners. The
-difference comes from the reference register of the port budgets, which
-``at_mean_arrival`` picks nearest the mean of the corners loaded. The worst
-path runs from ``st_1x_time[4]``, whose budget is ``-min 0.0``, to
-``u_array/u_systime_1x/load_time[4]``. Alone at fast, the register is
-``u_array/gen_group[0].gen_lane[4].u_lane/sum_q[2]``, 0.06 ps off the fast
-mean. With three corners, and so in the written ``srch_func.sdc``, it is
-``u_array/u_sorter/out_peak[12]``, 1.7 ps after the mean at slow, 3.1 ps
-after it at typ and 2.9 ps before it at fast. Its early clock arrives
-2.80 ps sooner at fast (0.89520 against 0.89800 ns), and so does the
-input's earliest arrival, which takes 2.80 ps off the hold slack. The
-hand-off SDC thus keeps the budgets of every port a few picoseconds from
-sign-off's at each corner, in either direction; an integrator who
-needs sign-off's figures exactly times one corner a session with the
-project's SDC.
+checks of ``srch_func.sdc`` or an integrator's multi-corner timing, gives
+slacks a few picoseconds from sign-off's, which times one corner a
+session, because the reference register of the port budgets is picked
+nearest the mean clock arrival of the corners loaded. In run W1 the
+hand-off's three-corner session with the project's ``srch_func.sdc``, and
+the written ``srch_func.sdc`` read with one corner at a time, both gave
+the worst slacks below (func).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Sign-off (ns)
+     - Hand-off ``srch_func.sdc`` (ns)
+   * - slow
+     - setup
+     - 0.4599
+     - 0.4599
+   * - slow
+     - hold
+     - 0.2384
+     - 0.2384
+   * - fast
+     - setup
+     - 3.1946
+     - 3.1914
+   * - fast
+     - hold
+     - 0.0480
+     - 0.0509
+   * - typ
+     - setup
+     - 2.4567
+     - 2.4590
+   * - typ
+     - hold
+     - 0.1255
+     - 0.1234
+
+In W1, sign-off's constraints at fast take
+``u_array/gen_group[2].gen_lane[19].u_lane/sum_i[13]$_DFFE_PP_`` as the
+reference register of the ``clk_core`` budgets, and the written
+``srch_func.sdc`` takes ``u_array/gen_pn[0].u_pn_gen/target[2]$_DFFE_PP_``
+at every corner. The paths behind W1's differences were not traced.
+
+The trace below was made once, on the release 1.0 database rebuilt at
+commit 5c8ef20, where the three-corner session gave less fast-corner hold
+slack than sign-off, and it was not repeated on W1. There, sign-off's way,
+one corner a session with ``srch_func.sdc`` sourced, gave 0.0311 ns at the
+fast corner, as sign-off of runs B10 and R1 did (0.031059 ns), and the
+three-corner session gave 0.0283 ns. ``srch_func.sdc`` read with the fast
+corner alone gave 0.0283 ns as well, and the mean clock arrival of the
+registers was the same in the one-corner and the three-corner session
+(2126.87, 945.21 and 1365.76 ps at slow, fast and typ), so no latency
+mixes across corners. The difference comes from the reference register of
+the port budgets, which ``at_mean_arrival`` picks nearest the mean of the
+corners loaded. The worst path runs from ``st_1x_time[4]``, whose budget
+is ``-min 0.0``, to ``u_array/u_systime_1x/load_time[4]``. Alone at fast,
+the register is ``u_array/gen_group[0].gen_lane[4].u_lane/sum_q[2]``, 0.06
+ps off the fast mean. With three corners, and so in the written
+``srch_func.sdc``, it is ``u_array/u_sorter/out_peak[12]``, 1.7 ps after
+the mean at slow, 3.1 ps after it at typ and 2.9 ps before it at fast. Its
+early clock arrives 2.80 ps sooner at fast (0.89520 against 0.89800 ns),
+and so does the input's earliest arrival, which takes 2.80 ps off the hold
+slack. The hand-off SDC thus keeps the budgets of every port a few
+picoseconds from sign-off's at each corner, in either direction. An
+integrator who needs sign-off's figures exactly times one corner a session
+with the project's SDC.
+

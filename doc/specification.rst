@@ -797,5 +797,7 @@ Release 1.0 froze its RTL at commit 1e139e2. Release 1.1 added the
 ``PREEMPTS`` register as an ECO on release 1.0's routed database. The RTL
 of release 2.0 was frozen at commit ddc7573, which took release 1.1's
 function into the sources. Release 2.0 recovers its power in the clock
-tree alone and made no RTL change after that commit. A later RTL change
+tree alone and made no RTL change after that commit. Release 2.1 lays the
+same RTL out again with the spare-cell islands and is the base for later
+metal-only changes. A later RTL change
 needs a reason from a report, a review or a failing test.

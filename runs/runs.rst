@@ -3,10 +3,10 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the sign-off figures of run V6 (rows ``srch``,
-release 2.0), written by ``signoff run --record``; those of runs B10
-(release 1.0) and U10 (release 1.1) are in their release records and in
-the file at their release commits. Later runs are compared with it. Timing is the
+``signoff.csv`` holds the sign-off figures of run W1 (rows ``srch``,
+release 2.1), written by ``signoff run --record``; those of runs B10
+(release 1.0), U10 (release 1.1) and V6 (release 2.0) are in their
+release records and in the file at their release commits. Later runs are compared with it. Timing is the
 func mode at the slow corner for setup and the fast corner for hold, with
 5% derates and the uncertainties. Placement figures use placement
 parasitics and ideal clocks.
@@ -302,3 +302,21 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - figures equal to V6
      - v7-clean-clone.rst
+   * - W0
+     - ``make eco`` in a clone of commit b883c60 (release 2.0's flow) from empty, and sign-off's power check alone: 55.257 mW, V6's figure; the reference of W1's stage figures
+     - +0.562 (placement), +0.24 (after the tree)
+     - 0
+     - +0.15 (the tree stage's margin)
+     -
+     - not run
+     - 1,922,752 with macros (placement)
+     - w1-release-2.1-closing-run.rst
+   * - W1
+     - the flow in the checkout with the 210 spare-cell islands, sign-off with ``--record``: SIGNOFF PASS, 55.30 mW; own checks passed after the scan shift simulation learned to leave out unused spare flops; closing run of release 2.1
+     - +0.460 (func, slow, sign-off)
+     - 0
+     - +0.048 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 1,100,580 (sign-off)
+     - w1-release-2.1-closing-run.rst
