@@ -10,9 +10,11 @@ now on. Its ports, pins, outline, constraints, clock tree settings and
 cycle-by-cycle function are those of release 2.0. Its figures come from
 run W1 (``w1-release-2.1-closing-run.rst``), the flow in the checkout at
 the pinned 8 threads and ``signoff run signoff/srch.toml --record`` on its
-final database. Release 2.1 is the commit that landed this record's first
-version with the renewed ``signoff.csv``; the commit that follows names
-it and adds the record of its clean rebuild, run W2.
+final database. Release 2.1 is commit 1b97031, which landed this
+record's first version with the renewed ``signoff.csv``; later commits
+add only the record of its clean rebuild, run W2 (``w2-clean-clone.rst``),
+and name it. A tag (``v2.1``) is made on the release commit at hand-off;
+the repository itself holds no tag.
 
 Islands
 =======
@@ -49,6 +51,18 @@ Verdicts
      - ``signoff run signoff/srch.toml --record`` on W1's build
      - SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels,
        faults, record (written)
+   * - ``srch``, SG13G2
+     - ``signoff run signoff/srch.toml --release`` on W1's build, at
+       commit 1b97031
+     - SIGNOFF PASS, 30 passed, record 18 of 18, nothing held open; exit
+       status 0
+   * - ``srch`` and ``srch_sky130``
+     - run W2: ``make signoff`` in a clean clone of commit 1b97031 beside
+       the lock
+     - exit status 0; ``srch`` SIGNOFF PASS, 30 passed, record 18 of 18;
+       ``srch_sky130`` PARTIAL, 11 passed, layout and timing not run on a
+       synthesized-only netlist; every own check passed; every figure
+       equal to W1's
 
 Figures
 =======

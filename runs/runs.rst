@@ -320,3 +320,12 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - 1,100,580 (sign-off)
      - w1-release-2.1-closing-run.rst
+   * - W2
+     - ``make signoff`` in a clean clone of release commit 1b97031, exit status 0; SIGNOFF PASS on ``srch`` (record 18 of 18), ``srch_sky130`` PARTIAL 11 passed, own checks passed; ``--release`` on W1's build passed
+     - +0.460 (func, slow, sign-off)
+     - 0
+     - +0.048 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - figures equal to W1
+     - w2-clean-clone.rst

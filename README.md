@@ -76,9 +76,14 @@ hypothesis-chip of the workload, the power over 2,302.2 hypotheses at
 
 ## Status
 
-Release 2.1 is in work: run W1 (`runs/w1-release-2.1-closing-run.rst`)
-gave SIGNOFF PASS on `srch` with `--record`, and its release record is
-`runs/release-2.1.rst`. The islands are placed by the placement stage
+Release 2.1 is commit 1b97031, with run W1 as its closing run
+(`runs/release-2.1.rst`). Run W2 (`runs/w2-clean-clone.rst`), `make
+signoff` in a clean clone of 1b97031 beside the lock, exited with status
+0: SIGNOFF PASS on `srch` (30 passed, record 18 of 18), every function
+and logic check of `srch_sky130` passed (PARTIAL, 11 passed, layout not
+run), and every own check passed, with every figure equal to W1's.
+`signoff run signoff/srch.toml --release` on W1's build gave SIGNOFF PASS
+with nothing held open. The islands are placed by the placement stage
 after repair and before legalization (`flow/scripts/spares.tcl`), and the
 floorplan and scan checks hold their count, their cells, the farthest
 logic cell from an island, and the rule that a used spare is fully
@@ -90,15 +95,17 @@ Release 2.0 is commit ca5bc1b, with run V6 as its closing run
 (`runs/release-2.0.rst`), rebuilt as run V7. Its power came down in the
 clock tree alone: `sg13g2_buf_4` leaves and `sg13g2_buf_8` above, no
 dummy loads, in place of `sg13g2_buf_16` at every level (commit 7e3ee97).
-Releases 1.0, 1.1 and 2.0 are signed off and are rebuilt from their
-commits, and their figures stay in their release records
-(`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-2.0.rst`):
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off and are rebuilt from
+their commits, and the figures of the earlier ones stay in their release
+records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
+`runs/release-2.0.rst`):
 
 | Release | Commit | Closing run | Rebuild in a clone of that commit |
 |---|---|---|---|
 | 1.0 | bb855c8 (b9b1b3d adds only the record of its rebuild R1) | B10, rebuilt as R1 and R3 | `make eco`, then `make handoff` |
 | 1.1 | aee8977 | U10, rebuilt as U11 | `make eco1`, then `make handoff` |
 | 2.0 | ca5bc1b | V6, rebuilt as V7 (and as W0, its power only) | `make eco`, then `make handoff` |
+| 2.1 | 1b97031 | W1, rebuilt as W2 | `make eco`, then `make handoff` |
 
 `make signoff` at the commit of release 1.0 or 1.1 rebuilds and signs off
 that release. Its lock check then fails if the clone stands beside the
