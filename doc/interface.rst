@@ -271,7 +271,9 @@ A sample is accepted at every rising edge of ``clk_core`` at which
 It is written at the system's write time ``W``, which then increments. A
 high ``st_1x_load`` (``st_do_load``) at an edge sets ``W`` to ``st_1x_time``
 (``st_do_time``), and a sample accepted at the same edge is written at that
-time. A load clears the system's primed state.
+time. A load clears the system's primed state. A load while a task of that
+system is in flight leaves that task running on the buffer as it stands, and
+its peaks are then undefined.
 
 Soft-symbol pass-through
 ========================
@@ -297,6 +299,9 @@ transfer is answered with ERROR, and has no effect, when:
 - the address is not in the register map,
 - it writes a read-only register or a result entry,
 - the crossing is not ready (see the reset rules below).
+
+A transfer rejected at its address phase gets ERROR without wait states, and
+one cut by a core reset after the wait states already given.
 
 ``hrdata`` is 0 except in the last cycle of a read's OKAY data phase.
 
@@ -328,7 +333,7 @@ read 0 and ignore writes.
    * - 0x0008
      - ``STATUS``
      - RO
-     - [0] ``PRIMED_1X``, [1] ``PRIMED_DO``, [2] ``BUSY_1X`` (a 1x task in flight), [3] ``BUSY_DO`` (an EV-DO batch in flight), [4] ``REPORTING`` (a finished task not yet reported), [14:8] free result slots (0 to 64)
+     - [0] ``PRIMED_1X``, [1] ``PRIMED_DO``, [2] ``BUSY_1X`` (a 1x task in flight, up to the array's acceptance of its last pass), [3] ``BUSY_DO`` (an EV-DO batch in flight, up to the array's acceptance of its last pass), [4] ``REPORTING`` (a finished task not yet reported), [14:8] free result slots (0 to 64). A task between the acceptance of its last pass and the writing of its peaks shows only in the free-slot count
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
@@ -405,7 +410,8 @@ reset clears. A write of
 entry i in one macro write, so the low word must be written first. A read of
 ``TABLE_LO`` of entry i returns its low word and latches its high word, which
 the next read of any ``TABLE_HI`` returns. Result entries are read the same
-way: ``RESULT_ENERGY`` latches the delay that ``RESULT_DELAY`` returns. The
+way: ``RESULT_ENERGY`` latches the delay that ``RESULT_DELAY`` returns.
+Both latches read 0 after a core reset until the first such read. The
 table is not cleared by reset. Result entries that no task has written read
 as unknown.
 
@@ -530,6 +536,8 @@ Interrupt sources
 ``DONE_1X`` and ``DONE_DO`` are set when the last beat of a report of that
 system is taken. ``PUSH_DROPPED`` is set when a ``TASK_PUSH`` finds its queue
 full. ``TASK_INVALID`` is set when an invalid task is taken from a queue.
+An invalid task is taken from its queue when a task of that system could be
+admitted, and its window is not counted against a batch.
 
 Where requests meet
 ===================
@@ -585,7 +593,7 @@ where this event meets another one is fixed:
    * - A 1x task is admitted at the edge that ends the load cycle
      - not counted, since the task is in flight only from that edge
    * - The round becomes ready in the cycle in which the array accepts the 1x task's last pass
-     - not counted: the descriptor is full in that cycle, so the round's first pass loads one cycle later at the earliest, after the task has finished
+     - not counted: the descriptor is full in that cycle, so the round's first pass loads one cycle later at the earliest, when the 1x task is no longer in flight
    * - The round's first pass displaces a 1x pass that waits for its samples
      - counted once, the waiting pass being the task's last one included
    * - Several tasks of the batch take part in the round

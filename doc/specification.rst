@@ -78,8 +78,9 @@ samples have been written, that is when its word time is below ``W / 4``.
 The array reads complete words only.
 
 A system is primed once 4,096 samples have been written since the last core
-reset or time load. No task of a system starts before it is primed, so no
-pass reads a word that was never written.
+reset or time load, the sample accepted with a load included. No task of a
+system starts before it is primed, so no pass reads a word that was never
+written.
 
 Time differences are taken modulo 65,536 and read as signed 16-bit values.
 
@@ -203,11 +204,12 @@ half slot of 1,024 chips. Half slot ``k`` (0 to 31) starts at chip time
 EV-DO tasks run in batches. When no EV-DO batch is in flight, the
 dispatcher admits EV-DO tasks from the head of the EV-DO queue while their
 windows add up to at most 512 hypotheses, a result slot is free for each,
-and at most 16 tasks are in the batch. Each task gets a contiguous region of
-``Wn`` context entries. The batch's first burst ``b0`` is the first burst
-that starts at or after chip ``W / 2`` at admission, and round ``r`` of every
-task of the batch integrates burst ``b0 + r``, so ``Nc`` is 96 and
-``T(r) = 1,024 (b0 + r) + 464``.
+and at most 16 tasks are in the batch. An invalid task met while a batch is
+formed is dropped, and the batch goes on with the tasks behind it. Each task
+gets a contiguous region of ``Wn`` context entries. The batch's first burst
+``b0`` is the first burst that starts at or after chip ``W / 2`` at
+admission, and round ``r`` of every task of the batch integrates burst
+``b0 + r``, so ``Nc`` is 96 and ``T(r) = 1,024 (b0 + r) + 464``.
 
 Round ``r`` of the batch becomes ready when every word that holds a sample
 below ``hi(r) = 2 (T(r) + 96) + ws + nseg LANES + 2`` is complete, for every
@@ -215,8 +217,8 @@ task of the batch that takes part in the round. The ready round takes the array 
 next pass boundary of the running 1x task. Its passes run back to back,
 task after task in admission order, and the 1x task then resumes with its
 next pass. A task with ``Nn`` rounds takes part in rounds 0 to ``Nn - 1``
-only. The batch ends when its last task has finished, and the next batch can
-then be admitted.
+only. The batch ends when the array has accepted the last pass of its last
+round, and the next batch can then be admitted.
 
 Array pipeline
 ==============
@@ -298,8 +300,9 @@ Peak reports
 
 A finished task's report is five beats on the ``pk_`` link: a header and
 the four peaks in rank order (formats in the interface specification). Of
-several finished tasks, the one in the lowest slot is sent first. The link
-sends one beat per cycle while ``pk_ready`` is high.
+several finished tasks, the one in the lowest slot is sent first. The five
+beats of a report are sent on consecutive cycles while ``pk_ready`` is high,
+and reports may be separated by idle cycles.
 
 Scheduling
 ==========
@@ -323,14 +326,17 @@ visits the enabled entries of the candidate set, and every ``NBR_EVERY``-th
 sweep visits the next enabled neighbor, in round-robin order. Each rate
 counts the sweeps since the last sweep that visited that set, starting from
 a core reset, so with ``CAND_EVERY`` = 3 the third, sixth and later
-multiples visit the candidates, and a new rate takes effect from the next
-such visit. A neighbor at or below the last one visited, reached when the
-round robin wraps, is pushed at the end of the sweep, after entry 63.
+multiples visit the candidates. A new rate applies from the next sweep,
+against the sweeps since the last visit, counted modulo 16. A neighbor at or
+below the last one visited, reached when the round robin wraps, is pushed at
+the end of the sweep, after entry 63. After a core reset the round robin
+starts at entry 0.
 Clearing ``SWEEP`` stops the sweeper at its current entry, and a push that
 is waiting for room in its queue is still made. While the
 queue that a push needs is full, the sweeper waits. A new sweep starts as
 soon as the previous one ends, so with the sweeper enabled both queues stay
-full.
+full. A sweep is counted in ``SWEEPS`` once it has passed entry 63 and made
+its last push, also after ``SWEEP`` has been cleared.
 
 Dispatcher
 ----------
@@ -373,7 +379,8 @@ Where the event meets another request:
   loads only when it is empty or holds a 1x pass that still waits for its
   samples. A round that becomes ready at the boundary where the array
   accepts the 1x task's last pass therefore loads its first pass one cycle
-  later at the earliest, when the 1x task has finished, and is not counted.
+  later at the earliest, when the 1x task is no longer in flight, and is not
+  counted.
 - A round that displaces a 1x pass still waiting in the descriptor is
   counted, the task's last pass included, since that task is still in
   flight.
@@ -393,9 +400,17 @@ Throughput
 At full occupancy ``LANES`` hypotheses advance one chip per cycle, which is
 96 ``LANES`` hypotheses in real time (2,304 at 24 lanes). The testbench's
 sustained workload measures ``realtime_hypotheses``, the hypothesis-chips of
-all finished tasks (``Wn Nc Nn`` each) times 96, over the cycles from the
-first push to the last report. Its ratio to 96 ``LANES`` must be at least
-0.95.
+all tasks reported in the measured interval (``Wn Nc Nn`` each) times 96,
+divided by the interval's length in cycles. Its ratio to 96 ``LANES`` must
+be at least 0.95. In that workload the table holds seven active 1x entries
+(``Wn`` 96 to 480, ``Nc`` 80 to 512, ``Nn`` 2 to 16), five active EV-DO
+entries (``Wn`` 96, ``Nn`` 1), one candidate 1x entry (``Wn`` 96, ``Nc`` 96,
+``Nn`` 4) and two neighbor 1x entries (``Wn`` 96, ``Nc`` 128 and 192, ``Nn``
+2 and 3), with no other entry that the sweeper visits, ``CTRL`` is 0x7 and
+``SWEEP_CFG`` 0x84, each system gets a sample on every cycle up to a write
+time of 4,160 and then one every 48 cycles, and the interval runs from the
+``CTRL`` write to the last beat of the first 1x report sent more than 4,000
+cycles after the first report of the second EV-DO batch.
 
 Clocking, reset and test
 ========================
