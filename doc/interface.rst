@@ -568,10 +568,13 @@ idle cycles.
 A sample write and a read of the same word of a sample buffer never meet,
 since passes read complete words only. A register push and a sweeper push to
 the same queue in one cycle are both carried out, the register push first
-and the sweeper push in a later cycle. A register push to a full queue is
-dropped and raises ``PUSH_DROPPED``. A pop and a push on one queue that
-meet are both carried out in priority order, and an empty queue is not
-popped. A table write and a dispatcher read of the
+and the sweeper push in a later cycle, after the sweeper has read its entry
+again. A register push to a full queue is dropped and raises
+``PUSH_DROPPED``. A sweeper push to a full queue is passed over without an
+interrupt, and the sweeper goes on with its next entry. A pop and a push on
+one queue that meet are both carried out in priority order, and an empty
+queue is not popped. Each push is judged against the queue level at the
+start of its cycle. A table write and a dispatcher read of the
 same entry in one cycle: the write goes first and the dispatcher reads the
 new entry. A result slot is never read by a report while the sorter writes
 it, since a slot is reported only after its four writes. Software can read a
@@ -646,4 +649,5 @@ alone, an access whose request toggle the core has taken before the
 synchronous clear is carried out, and any other is dropped. Under
 ``rst_core_n`` alone, an access that the core had finished before the reset
 asserted keeps its effect, and the AHB slave answers it with ERROR only if
-the acknowledge had not yet reached it.
+the acknowledge had not yet reached it. A read answered OKAY returns the
+value that the core read.

@@ -331,12 +331,24 @@ against the sweeps since the last visit, counted modulo 16. A neighbor at or
 below the last one visited, reached when the round robin wraps, is pushed at
 the end of the sweep, after entry 63. After a core reset the round robin
 starts at entry 0.
-Clearing ``SWEEP`` stops the sweeper at its current entry, and a push that
-is waiting for room in its queue is still made. While the
-queue that a push needs is full, the sweeper waits. A new sweep starts as
-soon as the previous one ends, so with the sweeper enabled both queues stay
-full. A sweep is counted in ``SWEEPS`` once it has passed entry 63 and made
-its last push, also after ``SWEEP`` has been cleared.
+
+The sweeper reads one entry a cycle while the table port has no request of
+higher priority, and decides the entry's push when its data return, three
+cycles after the read. The push is made in that cycle if the queue holds
+fewer than 128 tasks and neither a register push nor a pop takes the queue
+port. A push whose queue holds 128 tasks is passed over as if it had been
+made, so a full queue of one system never holds back the pushes of the
+other, and a neighbor passed over counts as visited in the round robin. A
+push that meets a register push or a pop is not made, and the sweeper reads
+that entry and the ones after it again. The queue level that decides is the
+one at the start of the cycle, so a push or pop in the same cycle counts
+only from the next one. Clearing ``SWEEP`` stops the sweeper before its next
+read, and the entries already read are still pushed or passed over. A new
+sweep starts as soon as the previous one ends. A sweep without contention
+takes 70 cycles, so with the sweeper enabled both queues stay full while a
+sweep's tasks take longer than that. A sweep is counted in ``SWEEPS`` once it
+has passed entry 63 and made or passed over its last push, also after
+``SWEEP`` has been cleared.
 
 Dispatcher
 ----------
@@ -430,7 +442,10 @@ requires, so the slave answers in the first cycle after the reset ends.
 
 Each domain sees the other's reset through a two-flop synchronizer, which
 is used as a synchronous clear of that domain's end of the crossing: its
-toggle, its synchronizer stages and its read-data hold. A toggle that a
+toggle and its synchronizer stages. The core's read-data hold is loaded only
+when the core finishes an access, and neither reset nor the clear touches
+it, so a read whose acknowledge has reached the fabric side before a core
+reset returns the value that the core read. A toggle that a
 reset clears reaches the other side through three synchronizer flops and
 one detection cycle, so the synchronous clear, at most three cycles after
 the reset asserts, always arrives first. A reset of one side therefore never
