@@ -74,7 +74,8 @@
       "+test=edges",
       "+test=paced",
       "+test=invalid",
-      "+test=smoke"
+      "+test=smoke",
+      "+test=sweep_full"
     ]
   },
   "spec": "doc/specification.rst",

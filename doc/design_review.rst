@@ -360,3 +360,48 @@ kit's SRAM model and the antenna rules.
        antennas with jumpers first and then with those cells.
      - the floorplan check's cell list of every island; the antenna check
        of the metal-only change itself
+
+Release 3.0
+===========
+
+Two faults of release 2.1's RTL were found after its release, one by a
+sweep of a core reset over a register read and one by reading the queue
+levels under a sweeper with one queue full. Both were mended in the RTL,
+and the changed sweeper was read again against the sets, rates, round robin
+and request-meeting rules of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A read of ``CAPABILITY`` whose acknowledge is already in the fabric's
+       synchronizer when ``rst_core_n`` falls, within the last two ``hclk``
+       cycles before the slave takes the data, is answered OKAY with 0. The
+       core's read-data hold was cleared by the core reset and by the
+       synchronous clear that the core reset also raises, while the slave
+       learns of the reset two ``hclk`` edges later.
+     - serious
+     - The read-data hold is loaded only when the core finishes an access,
+       and neither reset nor the clear touches it. The acknowledge toggle,
+       the ready state and the interrupt level keep their resets, since the
+       slave must see them change.
+     - ``reset_core``, its sweep of the reset over the data phase of reads
+   * - G2
+     - With six short 1x pilots and four EV-DO pilots at one sample in eight
+       cycles, the EV-DO queue fills and the sweeper waits on its next
+       EV-DO entry, so no 1x task is pushed until a batch leaves. The 1x
+       queue then reads 0 with the EV-DO queue at 128 in most reads, and
+       the array runs 1x passes in about a tenth of its cycles.
+     - serious
+     - A push whose queue is full is passed over as if it had been made.
+       A sweep also read one entry in five cycles, which could not keep up
+       with six 48-cycle tasks at 24 lanes, so the sweeper now reads one
+       entry a cycle and reads an entry again when its push meets a
+       register push or a pop.
+     - ``sweep_full`` at 24 and 40 lanes, ``collide``

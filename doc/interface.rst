@@ -635,7 +635,7 @@ rises.
      - ``hreadyout`` 1, ``hresp`` 0, ``hrdata`` 0, ``irq`` 0
      - an address phase at the first ``hclk`` edge after ``hresetn`` rises is taken, and answered with ERROR while the crossing is not ready. Accesses are carried out from the third ``hclk`` edge
    * - AHB, ``rst_core_n`` low
-     - the access in flight and all new ones are answered with ERROR
+     - the access in flight is answered with ERROR unless its acknowledge has reached the slave, and all new ones with ERROR
      - the core holds its ready state low for 16 ``clk_core`` cycles after its own release, so accesses are answered with ERROR up to at least the 8th ``hclk`` edge after ``rst_core_n`` rises and carried out from the 14th. Between them the outcome depends on the phase of the clocks
 
 ``PREEMPTS`` (from release 1.1) is cleared by ``rst_core_n`` alone, and

@@ -339,8 +339,8 @@ fewer than 128 tasks and neither a register push nor a pop takes the queue
 port. A push whose queue holds 128 tasks is passed over as if it had been
 made, so a full queue of one system never holds back the pushes of the
 other, and a neighbor passed over counts as visited in the round robin. A
-push that meets a register push or a pop is not made, and the sweeper reads
-that entry and the ones after it again. The queue level that decides is the
+push that meets a register push, made or dropped, or a pop is not made,
+and the sweeper reads that entry and the ones after it again. The queue level that decides is the
 one at the start of the cycle, so a push or pop in the same cycle counts
 only from the next one. Clearing ``SWEEP`` stops the sweeper before its next
 read, and the entries already read are still pushed or passed over. A new
@@ -489,8 +489,9 @@ the lanes, the sorter, the result slots and the peak link, and clears
 ``pk_valid`` and ``dec_out_valid``. The pilot-set table keeps its contents,
 since it is a memory, but ``W`` returns to 0 and both systems must prime
 again. The AHB slave answers ERROR to an access in flight when the core
-reset asserts, and to every access until the core domain has been released
-and the fabric domain has seen the release.
+reset asserts, unless the core had finished it and the acknowledge has
+reached the slave, and to every access until the core domain has been
+released and the fabric domain has seen the release.
 
 A fabric reset alone leaves the tasks running. An access whose request has
 been taken by the core before the synchronous clear arrives is carried out

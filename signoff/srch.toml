@@ -94,6 +94,12 @@ files = ["tb/srch_tb.sv"]
 defines = { SRCH_LANES = "40" }
 plusargs = ["+test=smoke"]
 
+[[extra_bench]]
+top = "srch_tb"
+files = ["tb/srch_tb.sv"]
+defines = { SRCH_LANES = "40" }
+plusargs = ["+test=sweep_full"]
+
 [power]
 # The chip joins the TopMetal1 straps from TopMetal2 at points not known yet.
 # Each strap is fed only at its two ends, as a ring at the north and south

@@ -63,10 +63,11 @@ while read -r plusargs; do
     [ -n "$plusargs" ] && run default "$plusargs"
 done <"$build/runs.txt"
 
-# the short run at every lane count
+# the short run and the sweeper run at every lane count
 for count in 24 32 40; do
     compile "lanes$count" "+define+SRCH_LANES=$count"
     run "lanes$count" "+test=smoke"
+    run "lanes$count" "+test=sweep_full"
 done
 
 {
