@@ -623,8 +623,7 @@ Cells per unit
 ==============
 
 The table counts the instances of the synthesized SG13G2 netlist of run
-V1, the first build of release 1.1's function from the sources, by the unit
-that holds them. Synthesis keeps the
+X1, the closing run of release 3.0, by the unit that holds them. Synthesis keeps the
 hierarchy, so every cell is assigned by the instance path of its module (a cell of
 ``u_array/gen_group[0].gen_lane[3].u_lane`` counts to the lanes). The clock
 gates and synchronizers, and every SRAM wrapper with its capture flops, are
@@ -635,8 +634,8 @@ stitched in placement, and the OR of the units' busy flags in ``u_array``.
 Areas are Liberty areas at the slow corner, the one that synthesis maps to.
 Buffers are the cells whose Liberty function is a plain buffer. They are
 included in the cell counts and areas, although the floorplan step removes
-them (``REMOVE_ABC_BUFFERS``, ``Removed 4009 buffers`` in the floorplan log
-of run V1).
+them (``REMOVE_ABC_BUFFERS``, ``Removed 3984 buffers`` in the floorplan log
+of run X1).
 
 .. include:: unit_table.rst
 
@@ -648,7 +647,7 @@ table with the one that the current build's netlist gives.
 The lanes take over a quarter of the standard cells, 581 cells and 64
 flip-flops each: the registered sample, the despreading, and the 14-bit I and
 Q accumulators with their adders and dump registers. Nearly all of the
-scheduler is the dispatcher (9,205 cells), whose EV-DO task bank holds 16
+scheduler is the dispatcher (9,244 cells), whose EV-DO task bank holds 16
 entries of 60 bits, read at two indices, beside the descriptor arithmetic.
 The report unit holds the header bank of 64 x 16 bits with its 64-way read
 multiplexer, the free and finished maps and the search over 64 slots. The
@@ -775,9 +774,10 @@ two sample-buffer pin channels lie between the grid's centres, so each
 channel, between an R0 macro and the MX macro below it, gets islands of its
 own, at most 130 um apart along it. This gives 198 grid islands, 77 of them
 moved off a macro or halo, and 12 channel islands, 210 in all, with 61,345
-um2 of cells (5.9% of release 2.0's cell area). In the placed database the
-farthest logic cell lies 91.7 um in a straight line from the centre of its
-nearest island, and the floorplan check holds that distance to 100 um.
+um2 of cells (5.9% of release 2.0's cell area). In the placed database of
+release 3.0 (run X1) the farthest logic cell lies 91.2 um in a straight line
+from the centre of its nearest island (91.4 um in the final database), and
+the floorplan check holds that distance to 100 um.
 
 A spare is unused while every input is on a tie net and every output is
 open. A used spare has every input on a driven net (its island's tie nets
@@ -785,7 +785,7 @@ count, so a gate can keep a constant input) and its output loaded, and a
 used spare flop must be on a scan chain of its clock. Only unused spare
 flops are left out of the chain count, each by name. The floorplan check
 holds these rules, so that it serves the database of a metal-only change as
-well as release 2.1.
+well as the release that the change is made on.
 
 Power grid
 ==========
@@ -829,6 +829,9 @@ Release 1.0 froze its RTL at commit 1e139e2. Release 1.1 added the
 of release 2.0 was frozen at commit ddc7573, which took release 1.1's
 function into the sources. Release 2.0 recovers its power in the clock
 tree alone and made no RTL change after that commit. Release 2.1 lays the
-same RTL out again with the spare-cell islands and is the base for later
-metal-only changes. A later RTL change
-needs a reason from a report, a review or a failing test.
+same RTL out again with the spare-cell islands. Release 3.0 mends two
+faults of that RTL, the read data lost under a core reset and the
+sweeper's wait on a full queue (design review, findings G1 and G2), and is
+laid out anew with the same islands, so it is the base for later
+metal-only changes. A later RTL change needs a reason from a report, a
+review or a failing test.
