@@ -3,10 +3,10 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the sign-off figures of run W1 (rows ``srch``,
-release 2.1), written by ``signoff run --record``; those of runs B10
-(release 1.0), U10 (release 1.1) and V6 (release 2.0) are in their
-release records and in the file at their release commits. Later runs are compared with it. Timing is the
+``signoff.csv`` holds the sign-off figures of run X1 (rows ``srch``,
+release 3.0), written by ``signoff run --record``; those of runs B10
+(release 1.0), U10 (release 1.1), V6 (release 2.0) and W1 (release 2.1)
+are in their release records and in the file at their release commits. Later runs are compared with it. Timing is the
 func mode at the slow corner for setup and the fast corner for hold, with
 5% derates and the uncertainties. Placement figures use placement
 parasitics and ideal clocks.
@@ -329,3 +329,12 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - figures equal to W1
      - w2-clean-clone.rst
+   * - X1
+     - the flow in the checkout from the sources of commit 3c0bdda (the two mends of release 3.0), sign-off with ``--record``: SIGNOFF PASS, 58.96 mW; own checks passed; closing run of release 3.0
+     - +0.529 (func, slow, sign-off)
+     - 0
+     - +0.020 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 1,100,835 (sign-off)
+     - x1-release-3.0-closing-run.rst
