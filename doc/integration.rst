@@ -674,8 +674,8 @@ builder stops on a ``dont_touch`` flop, and their clock, tied low, keeps
 them off the tree. The scan chains are stitched before the islands are
 placed, so the 420 unused spare flops are on no chain, and the floorplan
 and scan-shift checks leave each of them out of the chain count by name.
-In W1, chains 0 to 7 hold 1,009 flops each on ``clk_core`` and chain 8
-holds 88 on ``hclk``.
+In run X1, chain 0 holds 1,008 flops and chains 1 to 7 hold 1,009 each on
+``clk_core``, and chain 8 holds 88 on ``hclk``.
 
 .. list-table::
    :header-rows: 1
@@ -704,8 +704,8 @@ for example::
 The ``dont_touch`` marks stay in the block's database, and neither the
 netlist nor the constraints carry them. No spare has a path to or from a
 port, so the Liberty models, whose arcs run between ports, are not
-affected by them, and no spare name occurs in W1's models, constraints or
-abstract.
+affected by them, and no spare name occurs in the models, constraints or
+abstract of W1 or X1.
 
 The figures that the chip sees compare with release 2.0's as below.
 
@@ -744,6 +744,61 @@ The clock-to-output and setup figures of the Liberty models move with the
 registers' clock arrival, so the chip must take release 2.1's models and
 parasitics with its netlist, never those of an earlier release.
 
+Release 3.0: two RTL mends
+==========================
+
+Release 3.0 mends two faults of release 2.1's RTL and is laid out anew with
+release 2.1's flow, hooks and spare-cell islands. Its ports, pins, outline,
+supplies and constraints are those of release 2.1, and it replaces release
+2.1 as the base for later changes in the metal layers alone. A register
+read whose acknowledge has reached the AHB slave before a core reset now
+returns the value read, because the core's read-data hold is no longer
+cleared by a reset. The sweeper passes over a push to a full queue and
+reads one table entry a cycle, and a full queue of one system no longer
+holds back the pushes of the other (specification, sections Sweeper and
+Clocking, reset and test). The figures here come from its closing run X1
+(``runs/x1-release-3.0-closing-run.rst``), that run's sign-off and ``make
+check-clocks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off and ``make check-clocks``)
+     - Release 2.1 (W1)
+     - Release 3.0 (X1)
+   * - Power at the workload, typical, ``func``
+     - 55.30 mW
+     - 58.96 mW
+   * - Setup, ``func``, slow
+     - +0.460 ns
+     - +0.529 ns
+   * - Hold, ``func``, fast
+     - +0.048 ns
+     - +0.020 ns
+   * - Mean clock arrival at the registers, slow
+     - 2.252 ns
+     - 2.259 ns
+   * - Port register skew, slow
+     - 0.175 ns
+     - 0.211 ns
+   * - Clock-pin slew at typical
+     - 129.9 ps
+     - 132.4 ps
+   * - SRAM clocks ahead of the registers' mean, slow
+     - 1.167 to 1.445 ns
+     - 1.220 to 1.446 ns
+   * - Static IR drop
+     - 0.408%
+     - 0.402%
+
+The power rises by 3.66 mW, because the sweeper now reads the pilot-set
+table in every cycle that it runs, and the table's macro draws 3.83 mW at
+the workload (sign-off's ``power/instances.tsv``). The worst hold path at
+fast runs from the input ``st_1x_time[11]`` into the 1x system-time
+register. The clock-to-output and setup figures of the Liberty models move
+with the registers' clock arrival, so the chip must take release 3.0's
+models and parasitics with its netlist, never those of an earlier release.
+
 Hand-off views
 ==============
 
@@ -751,13 +806,12 @@ Hand-off views
 final database of the repair stage (``make eco``). The views are written
 into a folder that ends in ``.partial``, which takes the final name only
 once every view is complete and has passed the script's own checks. The
-views of releases 1.0, 1.1 and 2.0 are written by ``make handoff`` in a
-checkout of their commits (README, section Status), where release 1.1
-writes them from the database of its ECO. Every later release keeps
-release 1.0's ports, pins, outline and constraints, so the sets of views
-differ only inside the block. The sections on releases 1.1, 2.0 and 2.1
-above give what each changed, and release 2.1's views also hold its spare
-cells.
+views of releases 1.0 to 2.1 are written by ``make handoff`` in a checkout
+of their commits (README, section Status), where release 1.1 writes them
+from the database of its ECO. Every later release keeps release 1.0's
+ports, pins, outline and constraints, so the sets of views differ only
+inside the block. The sections on releases 1.1 to 3.0 above give what each
+changed, and the views of releases 2.1 and 3.0 also hold the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -811,19 +865,19 @@ cells.
      - as the func models, and constraints at the functional inputs
 
 The figures in this section come from ``make handoff`` on the final
-database of release 2.1's closing run W1, from that run's sign-off
+database of release 3.0's closing run X1, from that run's sign-off
 (``signoff run signoff/srch.toml --record``, SIGNOFF PASS) and from the
 own checks on the same database. Where a subsection gives a study that was
 made once on an older database, it names that database, and the study was
-not repeated on W1. On W1 the abstract check found the 427 signal pins
+not repeated on X1. On X1 the abstract check found the 427 signal pins
 clear, the netlist and parasitics equalled sign-off's (largest relative
-difference 5.0e-06), and the 138 model figures were at most 0.05 ps
-optimistic and up to 0.079 ns pessimistic against flat timing.
+difference 5.0e-06), and the 138 model figures were at most 0.03 ps
+optimistic and up to 0.073 ns pessimistic against flat timing.
 
 Abstract
 --------
 
-In run W1's abstract the signal pins are 0.20 um wide and 0.72 um deep at
+In run X1's abstract the signal pins are 0.20 um wide and 0.72 um deep at
 the die edge, on Metal3 on the west and east sides and on Metal4 on the
 south and north sides, at a pitch of at least 1.26 um (Metal3) and 1.44 um
 (Metal4). Metal1 to Metal5 are obstructed over the whole block except for
@@ -842,21 +896,21 @@ straps are the ``VDD`` and ``VSS`` pins.
 obstruction comes closer than the layer's minimum spacing to a signal pin
 or to the strip between the pin and the nearest die edge, or when any
 metal of the layout on an obstructed or pin layer is left open without
-belonging to a pin. On run W1 it reported::
+belonging to a pin. On run X1 it reported::
 
   check_lef: 278 signal pins on Metal3 clear by 0.21 um, 149 signal pins on
   Metal4 clear by 0.21 um, no other metal of Metal1, Metal2, Metal3, Metal4,
   Metal5, TopMetal1 exposed
 
 ``make check-lef-case`` puts the pins back under whole-layer obstructions,
-as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run W1
+as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run X1
 the check failed on all 427 signal pins, for example::
 
   FAIL: dec_in_data[0]: the Metal3 obstruction comes within 0.21 um of the pin
   or its access from the west edge, at (0,650.27;0.93,650.89)
 
 Pin access was tried once, during release 1.0 with that release's
-abstract, and not on W1. In a trial chip of six nets, OpenROAD's detailed
+abstract, and not on X1. In a trial chip of six nets, OpenROAD's detailed
 router connected pins on all four sides without a violation through either
 abstract, because it reaches a pin under an obstruction as well, so it
 cannot tell the two apart. Pin access by the chip's own router was not
@@ -873,10 +927,10 @@ cut layers' resistance to the kit's values (22 ohm for Cont, 20 ohm for
 Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2), which the flow's
 database holds at the platform's ``set_layer_rc`` values (2, 0.4 and
 0.22 ohm). The extracted resistances are the same either way, and on run
-W1 every resistance of the hand-off SPEF equalled sign-off's. Sign-off then
+X1 every resistance of the hand-off SPEF equalled sign-off's. Sign-off then
 writes the one extraction for every corner, scaled only in the capacitance
 unit line, and leaves resistance unscaled. The figures below are those of
-run W1:
+run X1:
 
 .. list-table::
    :header-rows: 1
@@ -890,21 +944,21 @@ run W1:
    * - slow
      - 1.12 PF
      - 1.12
-     - 543.9286
-     - 543.9286
-     - 0.168675
+     - 539.7174
+     - 539.7174
+     - 0.169923
    * - fast
      - 0.88 PF
      - 0.88
-     - 427.3725
-     - 427.3725
-     - 0.132531
+     - 424.0637
+     - 424.0637
+     - 0.133511
    * - typ
      - 1 PF
      - 1
-     - 485.6505
-     - 485.6505
-     - 0.150603
+     - 481.8905
+     - 481.8905
+     - 0.151717
 
 The hand-off SPEF comes from the same extraction, with the scale written
 into every ground and coupling capacitance and a unit of 1 PF, because an
@@ -912,17 +966,17 @@ integrator's tools may not expect a scaled unit. ``make check-handoff``
 compares every line of each hand-off SPEF with sign-off's of the same
 corner, capacitances as value times unit. Names differ only in the
 hierarchy divider: sign-off writes ``|`` and plain slashes, the hand-off
-``/`` and escaped slashes, as in the netlist. On run W1 each hand-off SPEF
-held 67,317 nets in 2,613,219 lines, every capacitance agreed to within
+``/`` and escaped slashes, as in the netlist. On run X1 each hand-off SPEF
+held 67,366 nets in 2,626,429 lines, every capacitance agreed to within
 5.0e-6 of its value, the rounding to six digits, and every other line was
 equal. ``make check-handoff-case`` offers the typical SPEF as the slow one,
-which on W1 failed at the first capacitance.
+which on X1 failed at the first capacitance.
 
 The netlist leaves out only the cells without a signal pin (fill). It
 keeps the antenna diodes, whose pins sign-off times on the nets and the
-SPEF holds. In run W1 these are 499 ``sg13g2_antennanp``: 79 of the
+SPEF holds. In run X1 these are 515 ``sg13g2_antennanp``: 95 of the
 antenna repair and the 420 of the spare-cell islands. ``make
-check-handoff`` found W1's netlist equal, byte for byte, to the netlist
+check-handoff`` found X1's netlist equal, byte for byte, to the netlist
 that sign-off wrote from its export.
 
 Timing models
@@ -972,8 +1026,8 @@ steps:
   block's own latest arrival in flat timing, without derates. The chip's
   derates then give flat timing's latest arrival, and its earliest one to
   within the difference between flat timing's early and late slews along
-  the path. ``write_timing_model``'s own tables lay up to 0.061 ns below
-  flat timing's latest arrival at 20 fF (run W1, slow, func, at
+  the path. ``write_timing_model``'s own tables lay up to 0.072 ns below
+  flat timing's latest arrival at 20 fF (run X1, slow, func, at
   ``dec_out_valid``).
 * Pins. A chip times the SDC's driving cells into the model's pins as
   lumped capacitances, where flat timing times them into the block's
@@ -981,13 +1035,13 @@ steps:
   ``handoff_clock.tcl`` reads each model under a one-cell top, takes the
   clock's delay into the model's pin out of the clock-to-output values,
   and moves each setup and hold value by the difference at its input and
-  its clock, derated as above. In run W1, flat timing saw every input,
-  the clock ports included, between 0.059 ns earlier and 0.00015 ns later
+  its clock, derated as above. In run X1, flat timing saw every input,
+  the clock ports included, between 0.06255 ns earlier and 0.00012 ns later
   at its loads than the model and the chip together (slow, func), and the
-  chip's delay into the model's ``clk_core`` pin was 0.219 ns (rise, slow).
+  chip's delay into the model's ``clk_core`` pin was 0.220 ns (rise, slow).
   On the release 1.0 database rebuilt at commit 5c8ef20, ``clk_core`` was
   0.042 ns later at its root in flat timing (0.280 ns against 0.238 ns at
-  slow). The figure of ``clk_core`` alone was not taken on W1.
+  slow). The figure of ``clk_core`` alone was not taken on X1.
 
 Every ``make handoff`` compares the models with flat timing. Each model is
 read into OpenSTA under a one-cell top with its mode's hand-off SDC, less
@@ -995,30 +1049,30 @@ the reference register of the port budgets, which the model does not
 contain. The flat side reads the final database with the Liberty and the
 hand-off SPEF of one corner and the same SDC, as sign-off does. In both,
 each compared port loses its budget and is timed from its clock's edge at
-the block's clock pin. An input gives its setup and hold slack at 0 ns,
-and an output its latest and earliest arrival into 20 fF. A model fails
-when any of these figures is better than flat timing's by more than
-0.1 ps: a larger slack, an earlier latest or a later earliest arrival.
-0.1 ps is allowed because one clock-to-output table serves both the
-earliest and the latest arrival, while flat timing carries a path's own
-early and late slews, which in run W1 left the earliest arrivals up to
-0.05 ps optimistic (``irq`` at slow, func). A failed comparison fails
+the block's clock pin. An input gives its setup and hold slack at 0 ns, and
+an output its latest and earliest arrival into 20 fF. A model fails when
+any of these figures is better than flat timing's by more than 0.1 ps: a
+larger slack, an earlier latest or a later earliest arrival. 0.1 ps is
+allowed because one clock-to-output table serves both the earliest and the
+latest arrival, while flat timing carries a path's own early and late
+slews, which in run X1 left the earliest arrivals up to 0.03 ps optimistic
+(``hrdata[0]`` and ``pk_valid`` at slow, func). A failed comparison fails
 ``make handoff`` once every model is compared, and the views stay in
-``build/handoff.partial``. The full table of 23 ports, three
-corners and both modes goes to
+``build/handoff.partial``. The full table of 23 ports, three corners and
+both modes goes to
 ``build/srch/reports/ihp-sg13g2/srch/eco/handoff_models.rpt``, with the
 figures in ns and how much slower each model is.
 
 ``make check-models-case`` writes the slow func model as
 ``write_timing_model`` leaves it, with
 ``tests/cases/model_without_derate.tcl``, and expects the comparison to
-fail on it at the setup slack of ``pk_ready``. On run W1 it failed on 27
+fail on it at the setup slack of ``pk_ready``. On run X1 it failed on 27
 of the model's 34 figures: every setup and hold figure of the ten inputs,
-by up to 0.196 ns (hold of ``smp_1x_data[0]``) and by 0.195 ns at the
+by up to 0.210 ns (hold of ``smp_1x_data[0]``) and by 0.191 ns at the
 setup of ``pk_ready``, and the latest arrival at each of the seven
-outputs, by up to 0.061 ns (``dec_out_valid``).
+outputs, by up to 0.072 ns (``dec_out_valid``).
 
-The models of run W1 compare with flat timing as below. Each cell gives
+The models of run X1 compare with flat timing as below. Each cell gives
 the range over the compared inputs of how much smaller the model's slack
 is than flat timing's, in ns, with the port at either end. At the outputs,
 every latest arrival equalled flat timing's to within 0.005 ps.
@@ -1032,32 +1086,32 @@ every latest arrival equalled flat timing's to within 0.005 ps.
      - Input hold slack
    * - slow
      - func
-     - 0.01737 (``hsel``) to 0.05350 (``dec_in_data[0]``)
-     - 0.01485 (``hsel``) to 0.07448 (``st_1x_load``)
+     - 0.01452 (``smp_1x_data[0]``) to 0.04226 (``dec_in_data[0]``)
+     - 0.01497 (``hwdata[0]``) to 0.06358 (``st_1x_load``)
    * - slow
      - shift
-     - 0.00525 (``scan_in[7]``) to 0.04182 (``scan_in[8]``)
-     - 0.01004 (``scan_in[8]``) to 0.07857 (``scan_in[0]``)
+     - 0.00604 (``scan_in[7]``) to 0.04145 (``scan_in[8]``)
+     - 0.00682 (``scan_in[8]``) to 0.07300 (``scan_in[0]``)
    * - fast
      - func
-     - 0.00641 (``hsel``) to 0.02529 (``dec_in_data[0]``)
-     - 0.00655 (``hsel``) to 0.02888 (``st_1x_load``)
+     - 0.00565 (``hsel``) to 0.02494 (``dec_in_data[0]``)
+     - 0.00694 (``hsel``) to 0.03001 (``pk_ready``)
    * - fast
      - shift
-     - 0.00259 (``scan_in[7]``) to 0.02252 (``scan_in[0]``)
-     - 0.00316 (``scan_in[8]``) to 0.03127 (``scan_in[0]``)
+     - 0.00168 (``scan_in[7]``) to 0.02035 (``scan_in[0]``)
+     - 0.00376 (``scan_in[8]``) to 0.03207 (``scan_in[0]``)
    * - typ
      - func
-     - 0.01085 (``hsel``) to 0.03321 (``dec_in_data[0]``)
-     - 0.01018 (``hsel``) to 0.05001 (``st_1x_load``)
+     - 0.00704 (``smp_1x_data[0]``) to 0.03012 (``dec_in_data[0]``)
+     - 0.01036 (``hwdata[0]``) to 0.04534 (``pk_ready``)
    * - typ
      - shift
-     - 0.00140 (``scan_in[7]``) to 0.02579 (``scan_in[0]``)
-     - 0.00505 (``scan_in[8]``) to 0.05219 (``scan_in[0]``)
+     - 0.00180 (``scan_in[7]``) to 0.02504 (``scan_in[0]``)
+     - 0.00464 (``scan_in[8]``) to 0.05111 (``scan_in[0]``)
 
-The remaining pessimism lies at the inputs, where the models of run W1
-give up to 0.079 ns less setup or hold slack than flat timing (hold of
-``scan_in[0]`` at slow, shift), 0.074 ns in func (hold of ``st_1x_load``
+The remaining pessimism lies at the inputs, where the models of run X1
+give up to 0.073 ns less setup or hold slack than flat timing (hold of
+``scan_in[0]`` at slow, shift), 0.064 ns in func (hold of ``st_1x_load``
 at slow). It comes from the bound: 0.10 times the latency by which the
 register that sets a value is clocked before the clock's latest register,
 and the SRAMs' check values, which the bound takes for every register of
@@ -1066,7 +1120,7 @@ the clock.
 The comparison of the models without and with the derates was made once,
 on the release 1.0 database rebuilt at commit 5c8ef20 (the flow stages of
 tag ``v1.0``), with the hand-off stage run with the recipe of ``make
-handoff`` and the scripts of this section. It was not repeated on W1,
+handoff`` and the scripts of this section. It was not repeated on X1,
 where only the slow func model without derates is compared, by ``make
 check-models-case`` above. "Before" is the models as release 1.0 wrote
 them (``make check-models-case``'s model, for every mode and corner),
@@ -1240,7 +1294,7 @@ A session with all three corners loaded, such as the hand-off's own
 checks of ``srch_func.sdc`` or an integrator's multi-corner timing, gives
 slacks a few picoseconds from sign-off's, which times one corner a
 session, because the reference register of the port budgets is picked
-nearest the mean clock arrival of the corners loaded. In run W1 the
+nearest the mean clock arrival of the corners loaded. In run X1 the
 hand-off's three-corner session with the project's ``srch_func.sdc``, and
 the written ``srch_func.sdc`` read with one corner at a time, both gave
 the worst slacks below (func).
@@ -1254,38 +1308,38 @@ the worst slacks below (func).
      - Hand-off ``srch_func.sdc`` (ns)
    * - slow
      - setup
-     - 0.4599
-     - 0.4599
+     - 0.5292
+     - 0.5292
    * - slow
      - hold
-     - 0.2384
-     - 0.2384
+     - 0.1637
+     - 0.1611
    * - fast
      - setup
-     - 3.1946
-     - 3.1914
+     - 3.1175
+     - 3.1147
    * - fast
      - hold
-     - 0.0480
-     - 0.0509
+     - 0.0201
+     - 0.0227
    * - typ
      - setup
-     - 2.4567
-     - 2.4590
+     - 2.3351
+     - 2.3388
    * - typ
      - hold
-     - 0.1255
-     - 0.1234
+     - 0.0800
+     - 0.0767
 
-In W1, sign-off's constraints at fast take
-``u_array/gen_group[2].gen_lane[19].u_lane/sum_i[13]$_DFFE_PP_`` as the
-reference register of the ``clk_core`` budgets, and the written
-``srch_func.sdc`` takes ``u_array/gen_pn[0].u_pn_gen/target[2]$_DFFE_PP_``
-at every corner. The paths behind W1's differences were not traced.
+In X1, sign-off's constraints at fast take
+``u_sched/u_dispatch/x_wn[7]$_DFFE_PN0P_`` as the reference register of the
+``clk_core`` budgets, and the written ``srch_func.sdc`` takes
+``u_sched/u_dispatch/x_wn[2]$_DFFE_PN0P_`` at every corner. The paths
+behind X1's differences were not traced.
 
 The trace below was made once, on the release 1.0 database rebuilt at
 commit 5c8ef20, where the three-corner session gave less fast-corner hold
-slack than sign-off, and it was not repeated on W1. There, sign-off's way,
+slack than sign-off, and it was not repeated on X1. There, sign-off's way,
 one corner a session with ``srch_func.sdc`` sourced, gave 0.0311 ns at the
 fast corner, as sign-off of runs B10 and R1 did (0.031059 ns), and the
 three-corner session gave 0.0283 ns. ``srch_func.sdc`` read with the fast
