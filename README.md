@@ -10,95 +10,90 @@ on a 64-bit valid/ready link. Software controls it over a 32-bit AHB-Lite
 port on the 50 MHz fabric clock. The block also carries the decoder's 96-bit
 soft-symbol bus through exactly two register stages. A sky130hd netlist of
 the same RTL is synthesized as the reference. Release 1.1 added the
-read-only `PREEMPTS` register, which counts the EV-DO rounds that interrupt
-a 1x search, as a functional ECO on the routed database of release 1.0.
-Release 2.0 carries that function in its sources, is laid out anew
-with a smaller clock tree and draws 55.3 mW at the sustained workload,
-against a goal of at most 62.0 mW. Release 2.1, the tapeout base, lays
-release 2.0 out again with 210 islands of spare cells, so that later
-changes of the function can be made in the metal layers alone
-(specification, sections Spare-cell islands and Releases and RTL freeze).
+read-only `PREEMPTS` register as a functional ECO, release 2.0 laid that
+function out anew with a smaller clock tree, and release 2.1 added 210
+islands of spare cells for later metal-only changes. Release 3.0 mends two
+faults of release 2.1's RTL, read data lost when a core reset cuts a
+register read and a sweeper that stopped pushing one system's tasks while
+the other's queue was full, and is laid out anew with the same islands. It
+is the base for later metal-only changes (specification, sections Sweeper,
+Clocking, reset and test, Spare-cell islands, and Releases and RTL freeze).
 
-<img src="runs/w1_routed.png" alt="routed layout of release 2.1 (run W1), each unit in its own colour and the spare-cell islands in blue" width="480">
+<img src="runs/x1_routed.png" alt="routed layout of release 3.0 (run X1), each unit in its own colour and the spare-cell islands in blue" width="480">
 
 ## Targets and results
 
-### Release 2.1
+### Release 3.0
 
-Every figure comes from run W1 (`runs/w1-release-2.1-closing-run.rst`):
+Every figure comes from run X1 (`runs/x1-release-3.0-closing-run.rst`):
 the flow in the checkout at its pinned 8 threads from the sources of
-commit d49937f, whose flow inputs are those of the release commit, and
+commit 3c0bdda, whose flow inputs are those of the release commit, and
 `signoff run signoff/srch.toml --record` on its final database, unless
-another run is named. Release 2.0's figures are in its release record
-(`runs/release-2.0.rst`, run V6), and those of releases 1.0 and 1.1 in
-theirs.
+another run is named. Run X2 repeated it with `make signoff` in a clean
+clone. The figures of earlier releases are in their release records
+(`runs/release-2.1.rst`, run W1, and earlier).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power at the sustained workload, typical, `func` | at most 62.0 mW | 55.30 mW (release 2.0, V6: 55.26) | W1 |
-| Core clock, setup at slow with OCV | 117.96 MHz (8.477 ns), WNS >= 0 | +0.460 ns (func, slow); every mode and corner passes | W1 |
-| Hold at fast | >= 0 | +0.048 ns (func, fast), +0.079 ns (shift, fast) | W1 |
-| Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | W1 |
-| Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | W1 |
-| Port register skew | within 0.5 ns of the mean (with macros) | 0.175 ns | W1 |
-| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.167 to 1.445 ns at all nine SRAMs, mean arrival 2.252 ns | W1, `make check-clocks` |
-| Clock-pin slew | at most 150 ps at typical | 130 ps | W1 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no violation | W1 |
-| Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, W1 |
-| Function of release 1.1, cycle by cycle | same reports and register reads as release 1.1's bench and vectors | bench and gate-level checks pass on the SG13G2 netlist; `srch_sky130` passes its function and logic checks on the same RTL | W1, W2 |
-| Outline, ports and pins | unchanged from release 1.1 | 2,297.76 x 1,447.74 um, 427 signal pins, floorplan check passes | W1 |
-| Spare-cell islands | grid of about 130 um, pin channels at most 130 um apart, 18 cells an island | 210 islands, 3,780 cells, 61,345 um2 (5.9% of release 2.0's cell area), 0.74 uW; farthest logic cell 91.7 um from an island; all spares unused | W1, `make check-floorplan-final` |
-| Static IR drop | within 3% per rail | 0.408% (4.9 mV) | W1 |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.75% and 99.22%; 27 of 30 and 20 of 20 | W1 |
-| Equivalence and comparison with the RTL | proved | equiv and rtl pass | W1 |
-| DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | W1 |
-| Scan | 8 chains on clk_core within 10%, 1 on hclk | eight of 1,009 flops and one of 88, the 420 unused spare flops left out by name; shift simulation 0 of 256 bits wrong on every chain | W1 |
-| Cells | no limit (plan: about 52,000) | 53,511 synthesized; cell area 1,100,580 um2, 62.7% of the core with the macros | W1 |
+| Power at the sustained workload, typical, `func` | at most 62.0 mW | 58.96 mW (release 2.1, W1: 55.30) | X1 |
+| Core clock, setup at slow with OCV | 117.96 MHz (8.477 ns), WNS >= 0 | +0.529 ns (func, slow); every mode and corner passes | X1 |
+| Hold at fast | >= 0 | +0.020 ns (func, fast), +0.115 ns (shift, fast) | X1 |
+| Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | X1 |
+| Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | X1 |
+| Port register skew | within 0.5 ns of the mean (with macros) | 0.211 ns (func, slow) | X1 |
+| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.220 to 1.446 ns at all nine SRAMs, mean arrival 2.259 ns | X1, `make check-clocks` |
+| Clock-pin slew | at most 150 ps at typical | 132 ps | X1 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no violation | X1 |
+| Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, X1 |
+| Function, cycle by cycle | the bench's 12 runs and their trace signatures, on the RTL and both netlists | bench and gate-level checks pass on the SG13G2 netlist; `srch_sky130` passes its function and logic checks on the same RTL | X1 |
+| Reads cut by a core reset | ERROR, or OKAY with the value read | 170 cut reads of `CAPABILITY`: 62 ERROR, 108 OKAY with 0x02804018 | bench `reset_core` |
+| Sweeper with one queue full | no queue empty while the other is full | no such read at 24 and 40 lanes; a sweep takes 70 to 72 cycles | bench `sweep_full` |
+| Outline, ports and pins | unchanged from release 1.1 | 2,297.76 x 1,447.74 um, 427 signal pins, floorplan check passes | X1 |
+| Spare-cell islands | grid of about 130 um, pin channels at most 130 um apart, 18 cells an island | 210 islands, 3,780 cells, 61,345 um2; farthest logic cell 91.2 um (placed) and 91.4 um (final) from an island; all spares unused | X1, `make check-floorplan-final` |
+| Static IR drop | within 3% per rail | 0.402% (4.8 mV) | X1 |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.83% and 99.22%; 27 of 30 and 20 of 20 | X1 |
+| Equivalence and comparison with the RTL | proved | equiv and rtl pass | X1 |
+| DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | X1 |
+| Scan | 8 chains on clk_core within 10%, 1 on hclk | 1,008 and seven of 1,009 flops, and one of 88, the 420 unused spare flops left out by name; shift simulation 0 of 256 bits wrong on every chain | X1 |
+| Cells | no limit (plan: about 52,000) | 53,551 synthesized; cell area 1,100,835 um2, 62.7% of the core with the macros | X1 |
 
 Power at the sustained workload, typical corner, `func` mode, from
-sign-off's power report (`make power-split`):
+sign-off's power report:
 
-| Group | V1, release 1.1's tree (mW) | V6, release 2.0 (mW) | W1, release 2.1 (mW) |
-|---|---|---|---|
-| Clock network | 33.14 | 14.55 | 14.54 |
-| Sequential | 27.19 | 26.99 | 26.99 |
-| Combinational | 9.03 | 9.05 | 9.10 |
-| Macros | 4.66 | 4.66 | 4.66 |
-| Total | 74.01 | 55.26 | 55.30 |
-| Internal, switching, leakage | 56.06, 17.94, 0.02 | 40.42, 14.82, 0.01 | 40.45, 14.83, 0.02 |
+| Group | W1, release 2.1 (mW) | X1, release 3.0 (mW) |
+|---|---|---|
+| Clock network | 14.54 | 14.38 |
+| Sequential | 26.99 | 27.06 |
+| Combinational | 9.10 | 9.06 |
+| Macros | 4.66 | 8.45 |
+| Total | 55.30 | 58.96 |
+| Internal, switching, leakage | 40.45, 14.83, 0.02 | 44.17, 14.77, 0.02 |
 
-The spares draw 0.74 uW, all of it leakage, since the tie cells hold
-every input. The rest of the 0.04 mW between V6 and W1 lies in the
-logic that placement moved to make room for them. Energy per
+The macros rise by 3.79 mW, nearly all of it in the pilot-set table
+(`u_sched/u_table`, 3.83 mW in sign-off's `power/instances.tsv`), which the
+sweeper now reads in every cycle that it runs, where release 2.1's sweeper
+read one entry in five cycles and stopped while a queue was full. Energy per
 hypothesis-chip of the workload, the power over 2,302.2 hypotheses at
-1.2288 Mchip/s: release 1.1 (U10, 73.23 mW) 25.89 pJ, release 2.0 (V6)
-19.53 pJ, release 2.1 (W1) 19.55 pJ.
+1.2288 Mchip/s: release 2.1 (W1) 19.55 pJ, release 3.0 (X1) 20.84 pJ.
 
 ## Status
 
-Release 2.1 is commit 1b97031, with run W1 as its closing run
-(`runs/release-2.1.rst`). Run W2 (`runs/w2-clean-clone.rst`), `make
-signoff` in a clean clone of 1b97031 beside the lock, exited with status
-0: SIGNOFF PASS on `srch` (30 passed, record 18 of 18), every function
-and logic check of `srch_sky130` passed (PARTIAL, 11 passed, layout not
-run), and every own check passed, with every figure equal to W1's.
-`signoff run signoff/srch.toml --release` on W1's build gave SIGNOFF PASS
-with nothing held open. The islands are placed by the placement stage
-after repair and before legalization (`flow/scripts/spares.tcl`), and the
-floorplan and scan checks hold their count, their cells, the farthest
-logic cell from an island, and the rule that a used spare is fully
-connected and a used spare flop is on a chain of its clock. The RTL
-stays frozen at commit ddc7573, and release 2.1 changes no RTL, no
-constraint and no setting of the flow but the placement hook.
+Release 3.0 is the commit that brings this README to release 3.0, with
+run X1 as its closing run (`runs/release-3.0.rst`). Its flow inputs, bench
+and vectors equal those of commit cb908aa, of which run X2 makes a clean
+`make signoff` beside the lock; the record of X2 follows in a later commit,
+which also names the release commit. The RTL of release
+3.0 was frozen at commit 3c0bdda, whose two mends are given in the design
+review (findings G1 and G2): the core's read-data hold is no longer cleared
+by a reset, and the sweeper passes over a push to a full queue and reads one
+table entry a cycle. The bench adds the `sweep_full` run and the cut reads of
+`reset_core`, and the expectations of `collide` follow the passed-over push
+(commit 103621d). No constraint, setting of the flow or hook changed.
 
-Release 2.0 is commit ca5bc1b, with run V6 as its closing run
-(`runs/release-2.0.rst`), rebuilt as run V7. Its power came down in the
-clock tree alone: `sg13g2_buf_4` leaves and `sg13g2_buf_8` above, no
-dummy loads, in place of `sg13g2_buf_16` at every level (commit 7e3ee97).
-Releases 1.0, 1.1, 2.0 and 2.1 are signed off and are rebuilt from
+Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are signed off and are rebuilt from
 their commits, and the figures of the earlier ones stay in their release
 records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
-`runs/release-2.0.rst`):
+`runs/release-2.0.rst`, `runs/release-2.1.rst`):
 
 | Release | Commit | Closing run | Rebuild in a clone of that commit |
 |---|---|---|---|
@@ -106,15 +101,19 @@ records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 | 1.1 | aee8977 | U10, rebuilt as U11 | `make eco1`, then `make handoff` |
 | 2.0 | ca5bc1b | V6, rebuilt as V7 (and as W0, its power only) | `make eco`, then `make handoff` |
 | 2.1 | 1b97031 | W1, rebuilt as W2 | `make eco`, then `make handoff` |
+| 3.0 | named by the record of X2 | X1, rebuilt as X2 | `make eco`, then `make handoff` |
 
-`make signoff` at the commit of release 1.0 or 1.1 rebuilds and signs off
-that release. Its lock check then fails if the clone stands beside the
-lock of release 2.0 or later, whose bench, vectors and power goal are
-newer; the release records hold the verdicts that the lock of their own
-time gave. At release 2.0's commit the record check also fails against
-the rows of a later `runs/signoff.csv`, for the same reason. A tag
-(`v1.0`, `v1.1`, `v2.0`, `v2.1`) is made on each release commit at
-hand-off; the repository itself holds no tag.
+`make signoff` at the commit of an earlier release rebuilds and signs off
+that release. Its lock check then fails if the clone stands beside a lock
+of a later release, whose bench, vectors, power goal or locked levels are
+newer, and its record check fails against the rows of a later
+`runs/signoff.csv`; the release records hold the verdicts that the lock of
+their own time gave. A tag (`v1.0`, `v1.1`, `v2.0`, `v2.1`, `v3.0`) is made
+on each release commit at hand-off; the repository itself holds no tag.
+The scripts of release 1.1's ECO `eco1` left the tree with commit 521dbe3
+and run at commit aee8977. No metal-only change has been made yet: the
+locked limits of `srch_eco2` and `srch_sky130_eco2` stand in `signoff/` for
+the planned change, which has no configuration of its own yet.
 
 The RTL was frozen for release 1.0 at commit 1e139e2 with `LANES` = 24.
 Two RTL changes followed in release 1.0, each for a reason named in its
@@ -122,14 +121,14 @@ commit: the crossing's toggle synchronizers went behind a kit wrapper,
 and registers that synthesis merged were removed so that sign-off can
 pair every register with the RTL (design review F2). Release 1.1 added 34
 flip-flops: the dispatcher's round flag and registered event, and the
-32-bit count. Releases 2.0 and 2.1 changed no RTL.
+32-bit count. Releases 2.0 and 2.1 changed no RTL. Release 3.0 changed
+`srch_regs`, `srch_sched` and `srch_sched_sweeper` only.
 
 Three of sign-off's 30 mutants survive the bench, the same three as in
-release 2.0, and none of them can change an output in functional mode,
-so no test written from the specification can catch them. The bench is
-therefore unchanged. Each was run with every bench test on
-sign-off's own mutated build, and every run passed with its trace
-signature unchanged.
+releases 2.0 and 2.1, and none of them can change an output in functional
+mode, so no test written from the specification can catch them, and none
+was added for them. In run X1's mutant check each of them passed every
+run of the bench.
 
 | Mutant | Why no output changes |
 |---|---|
@@ -140,7 +139,8 @@ signature unchanged.
 The first two depend on `scan_en` and `test_mode` staying low, as the
 interface specification requires in `func`. Sign-off's own analysis of
 these mutants did not finish on the whole design, so it counts them as
-survivors.
+survivors. The proofs of `make mutant-proofs` were not run again on
+release 3.0, whose changes do not touch the three modules.
 
 What was not checked: the kit's extra DRC rules (left out, as at a release
 of a design of over 10,000 cells, because they take over an hour on this
@@ -152,29 +152,28 @@ with OpenROAD's detailed router in a small trial chip, which reached the
 pins through the old, fully obstructed abstract as well, so the trial
 shows little. The chip's own router was not tried. No change has yet been
 made with the spares, so their use is tested only by the floorplan and
-scan checks' failing cases.
+scan checks' failing cases. The `sweep_full` run checks queue levels and
+the form of its own tasks' peaks, not their values, since the reference
+model holds no peaks for its tables.
 
-Known weaknesses of release 2.1: the worst hold slack is 48 ps, at the
-input `st_1x_time[11]` into the 1x system-time register, and the worst
-setup path (+0.460 ns) runs from the energy unit's drain flag through
-two chains of placement buffers (`runs/w1_worst_paths.txt`). Release
-2.0's worst path, from the energy unit's system flag through five
-placement buffers into the sorter, is now +0.506 ns. Those chains of
-`sg13g2_buf_1` are built by the rebuffering step of timing-driven global
-placement, which trades slack for area, and no setting of the flow
-chooses them (W1's record gives the trials). The Liberty models of
-release 2.1 carry its own clock latency, and those of earlier releases
-must not be used with this netlist. The models are no more optimistic
-than flat timing at any compared arc (within 0.1 ps; at most 0.05 ps in
-W1), and pessimistic by up to 0.079 ns (integration notes, section
-Hand-off views).
+Known weaknesses of release 3.0: the worst hold slack is 20 ps, at the
+input `st_1x_time[11]` into the 1x system-time register (48 ps in release
+2.1), and the worst setup path (+0.529 ns) runs from the energy unit's
+system flag through placement buffers into the sorter
+(`runs/x1_worst_paths.txt`). The sweeper reads the pilot-set table in
+every cycle that it runs, also while both queues are full and every push
+is passed over, which costs 3.8 mW at the workload against release 2.1;
+stopping its reads while both queues are full would save most of that and
+is not done in this release. The Liberty models of release 3.0 carry its
+own clock latency, and those of earlier releases must not be used with
+this netlist (integration notes, section Hand-off views).
 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff`
-from the repair stage's final database (`make eco`), those of release 2.1
-at its commit. The views of releases 1.0, 1.1 and 2.0 are written by
-`make handoff` in a clone of their commits. The spare cells are in the
+from the repair stage's final database (`make eco`), those of release 3.0
+at its commit. The views of earlier releases are written by `make
+handoff` in a clone of their commits. The spare cells are in the
 GDS and the netlist, and no spare reaches a port, so the timing models
 do not see them. The set holds `srch.gds`, the abstract `srch.lef` with every signal pin
 open to the die edge, the netlist `srch.v`, the parasitics
