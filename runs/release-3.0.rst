@@ -14,9 +14,10 @@ constraints and clock tree settings are those of release 2.1, and it is the
 base for later metal-only changes. Its figures come from run X1
 (``x1-release-3.0-closing-run.rst``), the flow in the checkout at the
 pinned 8 threads from the sources of commit 3c0bdda and ``signoff run
-signoff/srch.toml --record`` on its final database. Release 3.0 is the
-commit that lands this record's first version, and the record of its clean
-rebuild, run X2, names it. A tag (``v3.0``) is made on the release commit at
+signoff/srch.toml --record`` on its final database. Release 3.0 is commit
+72c17a2, which landed this record's first version; later commits add only
+the record of its clean rebuild, run X2 (``x2-clean-clone.rst``), and name
+it. A tag (``v3.0``) is made on the release commit at
 hand-off; the repository itself holds no tag.
 
 Changes
@@ -72,7 +73,12 @@ Verdicts
    * - ``srch`` and ``srch_sky130``
      - run X2: ``make signoff`` in a clean clone of commit cb908aa beside
        the lock
-     - given in the record of X2 (``x2-clean-clone.rst``)
+     - exit status 0; ``srch`` SIGNOFF PASS, 30 passed, record 18 of 18;
+       ``srch_sky130`` PARTIAL, 11 passed; every own check passed; every
+       figure and the final netlist equal to X1's
+   * - ``srch``, SG13G2
+     - ``signoff run signoff/srch.toml --release`` on X1's build
+     - SIGNOFF PASS, 30 passed, nothing held open; exit status 0
 
 Figures
 =======

@@ -338,3 +338,12 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - 1,100,835 (sign-off)
      - x1-release-3.0-closing-run.rst
+   * - X2
+     - ``make signoff`` in a clean clone of commit cb908aa (release 3.0's flow inputs), exit status 0; SIGNOFF PASS on ``srch`` (record 18 of 18), ``srch_sky130`` PARTIAL 11 passed, own checks passed; ``--release`` on X1's build passed
+     - +0.529 (func, slow, sign-off)
+     - 0
+     - +0.020 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - figures equal to X1
+     - x2-clean-clone.rst

@@ -30,7 +30,7 @@ the flow in the checkout at its pinned 8 threads from the sources of
 commit 3c0bdda, whose flow inputs are those of the release commit, and
 `signoff run signoff/srch.toml --record` on its final database, unless
 another run is named. Run X2 repeated it with `make signoff` in a clean
-clone. The figures of earlier releases are in their release records
+clone, with every figure equal. The figures of earlier releases are in their release records
 (`runs/release-2.1.rst`, run W1, and earlier).
 
 | Target | Specification | Measured | Run |
@@ -78,11 +78,15 @@ hypothesis-chip of the workload, the power over 2,302.2 hypotheses at
 
 ## Status
 
-Release 3.0 is the commit that brings this README to release 3.0, with
-run X1 as its closing run (`runs/release-3.0.rst`). Its flow inputs, bench
-and vectors equal those of commit cb908aa, of which run X2 makes a clean
-`make signoff` beside the lock; the record of X2 follows in a later commit,
-which also names the release commit. The RTL of release
+Release 3.0 is commit 72c17a2, with run X1 as its closing run
+(`runs/release-3.0.rst`). Run X2 (`runs/x2-clean-clone.rst`), `make
+signoff` in a clean clone of commit cb908aa beside the lock, exited with
+status 0: SIGNOFF PASS on `srch` (30 passed, record 18 of 18), every
+function and logic check of `srch_sky130` passed (PARTIAL, 11 passed,
+layout not run), and every own check passed, with every figure and the
+final netlist equal to X1's. Commit 72c17a2 differs from cb908aa only in
+documents and run records. `signoff run signoff/srch.toml --release` on
+X1's build gave SIGNOFF PASS with nothing held open. The RTL of release
 3.0 was frozen at commit 3c0bdda, whose two mends are given in the design
 review (findings G1 and G2): the core's read-data hold is no longer cleared
 by a reset, and the sweeper passes over a push to a full queue and reads one
@@ -101,7 +105,7 @@ records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 | 1.1 | aee8977 | U10, rebuilt as U11 | `make eco1`, then `make handoff` |
 | 2.0 | ca5bc1b | V6, rebuilt as V7 (and as W0, its power only) | `make eco`, then `make handoff` |
 | 2.1 | 1b97031 | W1, rebuilt as W2 | `make eco`, then `make handoff` |
-| 3.0 | named by the record of X2 | X1, rebuilt as X2 | `make eco`, then `make handoff` |
+| 3.0 | 72c17a2 | X1, rebuilt as X2 | `make eco`, then `make handoff` |
 
 `make signoff` at the commit of an earlier release rebuilds and signs off
 that release. Its lock check then fails if the clone stands beside a lock
