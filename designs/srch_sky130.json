@@ -14,6 +14,7 @@
     "rtl/srch_sample_buffer.sv",
     "rtl/srch_sched.sv",
     "rtl/srch_sched_dispatch.sv",
+    "rtl/srch_sched_sweep_position.sv",
     "rtl/srch_sched_sweeper.sv",
     "rtl/srch_sorter.sv",
     "rtl/srch_sram_capture.sv",

@@ -568,12 +568,13 @@ idle cycles.
 A sample write and a read of the same word of a sample buffer never meet,
 since passes read complete words only. A register push and a sweeper push to
 the same queue in one cycle are both carried out, the register push first
-and the sweeper push in a later cycle, after the sweeper has read its entry
-again. A register push to a full queue is dropped and raises
-``PUSH_DROPPED``. A sweeper push to a full queue is passed over without an
-interrupt, and the sweeper goes on with its next entry. A pop and a push on
-one queue that meet are both carried out in priority order, and an empty
-queue is not popped. Each push is judged against the queue level at the
+and the sweeper push in a later cycle, since the sweeper holds it. A
+register push to a full queue is dropped and raises ``PUSH_DROPPED``. A
+sweeper push to a full queue waits, without an interrupt, until the queue
+has room, while the sweeper's pushes to the other queue go on. A 1x and an
+EV-DO sweeper push in one cycle: the 1x push first, unless the 1x queue is
+full and the EV-DO queue is not. A pop and a push on one queue that meet
+are both carried out in priority order, and an empty queue is not popped. Each push is judged against the queue level at the
 start of its cycle. A table write and a dispatcher read of the
 same entry in one cycle: the write goes first and the dispatcher reads the
 new entry. A result slot is never read by a report while the sorter writes

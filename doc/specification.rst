@@ -332,23 +332,40 @@ below the last one visited, reached when the round robin wraps, is pushed at
 the end of the sweep, after entry 63. After a core reset the round robin
 starts at entry 0.
 
-The sweeper reads one entry a cycle while the table port has no request of
-higher priority, and decides the entry's push when its data return, three
-cycles after the read. The push is made in that cycle if the queue holds
-fewer than 128 tasks and neither a register push nor a pop takes the queue
-port. A push whose queue holds 128 tasks is passed over as if it had been
-made, so a full queue of one system never holds back the pushes of the
-other, and a neighbor passed over counts as visited in the round robin. A
-push that meets a register push, made or dropped, or a pop is not made,
-and the sweeper reads that entry and the ones after it again. The queue level that decides is the
-one at the start of the cycle, so a push or pop in the same cycle counts
-only from the next one. Clearing ``SWEEP`` stops the sweeper before its next
-read, and the entries already read are still pushed or passed over. A new
-sweep starts as soon as the previous one ends. A sweep without contention
-takes 70 cycles, so with the sweeper enabled both queues stay full while a
-sweep's tasks take longer than that. A sweep is counted in ``SWEEPS`` once it
-has passed entry 63 and made or passed over its last push, also after
-``SWEEP`` has been cleared.
+Each system has a sweep position of its own, and both walk this sequence.
+A position pushes only the entries of its own system. A neighbor of the
+other system takes the neighbor turn of the sweep without a push, so both
+positions keep one round robin. Each position counts its own sweeps for the
+rates, so the two follow the same sequence as long as the table and
+``SWEEP_CFG`` do not change between their visits of an entry. The 1x tasks
+in the 1x queue therefore follow the sweep order of the 1x entries, and
+likewise for EV-DO, however the two queues fill.
+
+A position reads one entry a cycle while the table port has no request of
+higher priority, and the two positions take turns while both read. The
+entry is decided when its data return, three cycles after the read. A push
+is made in that cycle if the position's own queue holds fewer than 128
+tasks and neither a register push nor a pop takes the queue port. Of two
+pushes in one cycle, the 1x push goes first, unless the 1x queue is full and
+the EV-DO queue is not. A push that is not made is held: the position makes
+no read until the push has been made in a later cycle, and reads the
+entries after it again. The end-of-sweep neighbor push is held the same
+way. A full queue thus stops only its own system's position, and with the
+sweeper enabled both queues stay full while their tasks take longer than a
+sweep. The queue level that decides is the one at the start of the cycle,
+so a push or pop in the same cycle counts only from the next one. A sweep
+without contention takes 70 cycles for one position reading alone.
+
+Clearing ``SWEEP`` stops each position before its next read. Entries
+already read are still decided, and their pushes, a held push and the
+end-of-sweep push are still made, each as soon as its queue has room. The
+entries read after a held push are read again only once ``SWEEP`` is set
+again. A position has completed a sweep once it has passed entry 63 and
+made its end-of-sweep push, if any. ``SWEEPS`` counts a sweep when both
+positions have completed it, so while one position waits on a full queue the
+sweeps of the other are counted as the waiting one completes them. Sweeps
+completed after ``SWEEP`` has been cleared are counted the same way. The
+count is exact while neither position is 2^47 sweeps ahead of the other.
 
 Dispatcher
 ----------
