@@ -330,13 +330,15 @@ multiples visit the candidates. A new rate applies from the next sweep,
 against the sweeps since the last visit, counted modulo 16. A neighbor at or
 below the last one visited, reached when the round robin wraps, is pushed at
 the end of the sweep, after entry 63. After a core reset the round robin
-starts at entry 0.
+starts at entry 0, so the first neighbor sweep visits the lowest enabled
+neighbor in its place in index order.
 
 Each system has a sweep position of its own, and both walk this sequence.
-A position pushes only the entries of its own system. A neighbor of the
-other system takes the neighbor turn of the sweep without a push, so both
-positions keep one round robin. Each position counts its own sweeps for the
-rates, so the two follow the same sequence as long as the table and
+A position pushes only the entries of its own system. Each position keeps
+its own round robin and counts its own sweeps for the rates. A neighbor of
+the other system takes the position's neighbor turn of the sweep without a
+push, so both round robins pass the neighbors of both systems in one order,
+and the two positions follow the same sequence as long as the table and
 ``SWEEP_CFG`` do not change between their visits of an entry. The 1x tasks
 in the 1x queue therefore follow the sweep order of the 1x entries, and
 likewise for EV-DO, however the two queues fill.
@@ -354,18 +356,21 @@ way. A full queue thus stops only its own system's position, and with the
 sweeper enabled both queues stay full while their tasks take longer than a
 sweep. The queue level that decides is the one at the start of the cycle,
 so a push or pop in the same cycle counts only from the next one. A sweep
-without contention takes 70 cycles for one position reading alone.
+without contention takes 70 cycles for a position that reads alone, and
+about 140 cycles for each position while both read.
 
-Clearing ``SWEEP`` stops each position before its next read. Entries
-already read are still decided, and their pushes, a held push and the
-end-of-sweep push are still made, each as soon as its queue has room. The
-entries read after a held push are read again only once ``SWEEP`` is set
-again. A position has completed a sweep once it has passed entry 63 and
-made its end-of-sweep push, if any. ``SWEEPS`` counts a sweep when both
-positions have completed it, so while one position waits on a full queue the
-sweeps of the other are counted as the waiting one completes them. Sweeps
-completed after ``SWEEP`` has been cleared are counted the same way. The
-count is exact while neither position is 2^47 sweeps ahead of the other.
+Clearing ``SWEEP`` stops each position before its next read. Entries already
+read are still decided, and their pushes, a held push and the end-of-sweep
+push are still made, each as soon as its queue has room. The entries read
+after a held push are read again only once ``SWEEP`` is set again, so a
+position stopped before entry 63 makes the rest of its sweep, its
+end-of-sweep push included, only then. A position has completed a sweep once
+it has passed entry 63 and made its end-of-sweep push, if any. ``SWEEPS``
+counts a sweep when both positions have completed it, so while one position
+waits on a full queue the sweeps of the other are counted as the waiting one
+completes them. Sweeps completed after ``SWEEP`` has been cleared are
+counted the same way. The count is exact while neither position is 2^47
+sweeps ahead of the other.
 
 Dispatcher
 ----------
