@@ -198,7 +198,8 @@ define floorplan_case
 endef
 
 # The check must reject a macro turned R90, a signal net on TopMetal1, a
-# missing island, a floating spare input and a used spare flop on no chain.
+# missing island, a floating spare input, a used spare flop on no chain and
+# a die wider than the frozen outline.
 check-floorplan-case: $(own_layout)
 	mkdir -p $(own_checks)
 	SRCH_DB=$(own_layout_db) SRCH_BAD_DB=$(own_checks)/rotated_macro.odb \
@@ -210,10 +211,11 @@ check-floorplan-case: $(own_layout)
 	$(call floorplan_case,island_removed,209 spare-cell islands instead of 210)
 	$(call floorplan_case,spare_input_floating,input B of spare_5_nand0 is floating)
 	$(call floorplan_case,spare_flop_unchained,used spare flop spare_9_flop0 is on no scan chain)
+	$(call floorplan_case,die_widened,die 2307.76 x 1447.74 um is not the frozen 2297.76 x 1447.74 um)
 
 # per-unit cell table of the specification
 
-unit_table_run ?= X1
+unit_table_run ?= Y1
 unit_netlist ?= $(srch_results)/1_2_yosys.v
 # the slow corner, which synthesis maps to
 unit_libs := $(platform_dir)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

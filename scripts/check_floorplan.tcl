@@ -29,14 +29,22 @@ proc box_of {object} {
 }
 
 # outline
-# The start utilization must be 52% within half a point (row and site
-# rounding), the core 1.6 times as wide as high within 1%.
+# The outline was fixed at RTL freeze, sized from that RTL's synthesis to
+# 52% starting utilization (51.9%), and stays as it is for every later
+# release. The core and die must keep those sizes to within a hundredth of
+# a micron, and the starting utilization of the current RTL in that outline
+# is reported.
+set frozen_core {2277.60 1425.06}
+set frozen_die {2297.76 1447.74}
 set core [$block getCoreArea]
 set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 lassign $core_box core_left core_bottom core_right core_top
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set core_area [expr {$core_width * $core_height}]
+set die [$block getDieArea]
+set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -54,8 +62,11 @@ if {$start_property eq "NULL"} {
 } else {
   set start [expr {100 * ([$start_property getValue] + $macro_area) / $core_area}]
   puts [format "start utilization %.2f%%, now %.2f%%" $start [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-  if {abs($start - 52.0) > 0.5} {
-    fail [format "start utilization %.2f%% is not 52%%" $start]
+}
+foreach {name width height frozen} [list core $core_width $core_height $frozen_core die $die_width $die_height $frozen_die] {
+  lassign $frozen frozen_width frozen_height
+  if {abs($width - $frozen_width) > 0.005 || abs($height - $frozen_height) > 0.005} {
+    fail [format "%s %.2f x %.2f um is not the frozen %.2f x %.2f um" $name $width $height $frozen_width $frozen_height]
   }
 }
 set aspect [expr {$core_width / $core_height}]
