@@ -405,3 +405,38 @@ and request-meeting rules of the specification.
        entry a cycle and reads an entry again when its push meets a
        register push or a pop.
      - ``sweep_full`` at 24 and 40 lanes, ``collide``
+
+Release 3.1
+===========
+
+Release 3.0's mend of G2 kept both queues full but broke the rates and
+the round robin, which showed when the reports of each entry were counted
+with the 1x queue full. The sweeper was mended again in the RTL, and the
+new sweeper was read against the sets, rates, round robin and
+request-meeting rules of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G3
+     - Six active 1x entries, the 1x queue full and samples at one in four
+       cycles: of the 120 1x reports after the queued tasks, entry 0 gets
+       111 and the others 1 or 2 each at 24 lanes (110, 0, 0, 0, 10, 0 at
+       40 lanes), where each sweep pushes each entry once. Every push to a
+       full queue was passed over, so a freed slot went to the entry whose
+       read returned first after the pop, and candidate visits and
+       neighbor turns that met a full queue were lost.
+     - serious
+     - Each system has a sweep position of its own, both walking one
+       sweep sequence with the same rates and round robin. A push whose
+       queue is full, or whose queue port is taken, is held and made
+       later, and only the position of that system waits. ``SWEEPS``
+       counts a sweep once both positions have completed it.
+     - ``sweep_full`` (its equal-shares and neighbor-turn phases) at 24,
+       32 and 40 lanes, ``collide``

@@ -324,14 +324,16 @@ for each visited entry into the queue of the entry's system. A sweep visits
 every enabled entry of the active set. Every ``CAND_EVERY``-th sweep also
 visits the enabled entries of the candidate set, and every ``NBR_EVERY``-th
 sweep visits the next enabled neighbor, in round-robin order. Each rate
-counts the sweeps since the last sweep that visited that set, starting from
-a core reset, so with ``CAND_EVERY`` = 3 the third, sixth and later
-multiples visit the candidates. A new rate applies from the next sweep,
-against the sweeps since the last visit, counted modulo 16. A neighbor at or
-below the last one visited, reached when the round robin wraps, is pushed at
-the end of the sweep, after entry 63. After a core reset the round robin
-starts at entry 0, so the first neighbor sweep visits the lowest enabled
-neighbor in its place in index order.
+counts the sweeps since the last sweep that was due to visit that set,
+whether or not it found an enabled entry there, starting from a core reset,
+so with ``CAND_EVERY`` = 3 the third, sixth and later multiples visit the
+candidates. A new rate applies from the next sweep, against the sweeps since
+the last sweep due to visit that set, counted modulo 16. A rate of 0 visits
+that set never, and its count goes on. A neighbor at or below the last one
+visited, reached when the round robin wraps, is pushed at the end of the
+sweep, after entry 63. After a core reset the round robin starts at entry 0,
+so the first neighbor sweep visits the lowest enabled neighbor in its place
+in index order.
 
 Each system has a sweep position of its own, and both walk this sequence.
 A position pushes only the entries of its own system. Each position keeps
