@@ -33,7 +33,79 @@ proc read_extracted {db stem} {
   }
 }
 
+# Nets whose extracted resistor network leaves some pins apart from the
+# driver, although their wires join every pin. Sign-off finds such a net
+# open. The extractor lost a joint of one island's tie net where the wire
+# to the three inputs of its spare o21ai branched to both neighbouring
+# rows, and routing the net again gave the same branch.
+proc open_nets {spef} {
+  set channel [open $spef]
+  set names [dict create]
+  set found {}
+  set section ""
+  while {[gets $channel line] >= 0} {
+    if {$line eq "*PORTS"} {
+      set section ports
+      continue
+    }
+    if {$section eq "" && [regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+      dict set names $index [string map {\\ ""} $name]
+      continue
+    }
+    if {[regexp {^\*D_NET \*([0-9]+) } $line -> index]} {
+      set net [dict get $names $index]
+      set pins {}
+      set drivers {}
+      set links [dict create]
+      set section net
+      continue
+    }
+    if {$section eq ""} continue
+    if {[regexp {^\*(CONN|CAP|RES)$} $line -> section]} continue
+    if {$section eq "CONN" && [regexp {^\*([IP]) (\S+) ([IOB])} $line -> kind node direction]} {
+      lappend pins $node
+      if {($kind eq "I" && $direction eq "O") || ($kind eq "P" && $direction eq "I")} {
+        lappend drivers $node
+      }
+      continue
+    }
+    if {$section eq "RES" && [regexp {^[0-9]+ (\S+) (\S+) } $line -> from to]} {
+      dict lappend links $from $to
+      dict lappend links $to $from
+      continue
+    }
+    if {$line eq "*END"} {
+      if {[llength $drivers] && [llength $pins] > 1} {
+        set reached [dict create [lindex $drivers 0] 1]
+        set stack [list [lindex $drivers 0]]
+        while {[llength $stack]} {
+          set node [lindex $stack end]
+          set stack [lrange $stack 0 end-1]
+          if {![dict exists $links $node]} continue
+          foreach next [dict get $links $node] {
+            if {![dict exists $reached $next]} {
+              dict set reached $next 1
+              lappend stack $next
+            }
+          }
+        }
+        foreach pin $pins {
+          if {![dict exists $reached $pin]} {
+            lappend found $net
+            break
+          }
+        }
+      }
+      set section net
+    }
+  }
+  close $channel
+  return $found
+}
+
 read_extracted $::env(SRCH_ROUTED_DB) $::env(OBJECTS_DIR)/eco_before
+set broken_nets [open_nets $::env(OBJECTS_DIR)/eco_before.spef]
+puts "srch eco: [llength $broken_nets] nets open in extraction: [join $broken_nets {, }]"
 
 # The port budgets count from the registers' mean clock arrival, so the
 # constraints are read once the wires are annotated.
@@ -181,6 +253,27 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_state $inst]
 }
 
+# tie nets open in extraction
+# The island's two tie cells, of one size, trade places, so that both tie
+# nets are routed again from the other end of the island. Any other net
+# open in extraction is routed again as it is.
+foreach name $broken_nets {
+  if {![regexp {^spare_([0-9]+)_(low|high)$} $name -> island]} continue
+  set low [$block findInst spare_${island}_tielo]
+  set high [$block findInst spare_${island}_tiehi]
+  if {$low eq "NULL" || $high eq "NULL" || [[$low getMaster] getWidth] != [[$high getMaster] getWidth]} {
+    puts "srch eco: $name open in extraction, tie cells of island $island left in place"
+    continue
+  }
+  set low_place [list {*}[$low getLocation] [$low getOrient]]
+  set high_place [list {*}[$high getLocation] [$high getOrient]]
+  $low setLocation {*}[lrange $high_place 0 1]
+  $low setOrient [lindex $high_place 2]
+  $high setLocation {*}[lrange $low_place 0 1]
+  $high setOrient [lindex $low_place 2]
+  puts "srch eco: $name open in extraction, tie cells of island $island trade places"
+}
+
 # clock pin slew
 # A register hung straight on an upper tree net sits at the end of a long
 # branch, where the typical slew can pass 150 ps. Its tree buffer is
@@ -306,6 +399,9 @@ dict for {name state} $before {
     dict set touched $net 1
   }
 }
+foreach name $broken_nets {
+  dict set touched $name 1
+}
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -345,6 +441,7 @@ file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sd
 
 # extracted again
 read_extracted $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJECTS_DIR)/eco_after
+set broken_nets [open_nets $::env(OBJECTS_DIR)/eco_after.spef]
 report_state after
 
 # remaining violations
@@ -366,6 +463,9 @@ foreach {pin slew} [slow_clock_pins 0.150] {
 }
 if {$antenna_nets} {
   puts "srch eco left: $antenna_nets nets with antenna faults"
+}
+if {[llength $broken_nets]} {
+  puts "srch eco left: [llength $broken_nets] nets open in extraction: [join $broken_nets {, }]"
 }
 if {$route_faults} {
   puts "srch eco left: $route_faults routing faults in $::env(REPORTS_DIR)/eco_route_drc.rpt"
