@@ -267,10 +267,11 @@ foreach name $broken_nets {
   }
   set low_place [list {*}[$low getLocation] [$low getOrient]]
   set high_place [list {*}[$high getLocation] [$high getOrient]]
-  $low setLocation {*}[lrange $high_place 0 1]
+  # the orientation first, since a new orientation moves the cell about its origin
   $low setOrient [lindex $high_place 2]
-  $high setLocation {*}[lrange $low_place 0 1]
+  $low setLocation {*}[lrange $high_place 0 1]
   $high setOrient [lindex $low_place 2]
+  $high setLocation {*}[lrange $low_place 0 1]
   puts "srch eco: $name open in extraction, tie cells of island $island trade places"
 }
 
