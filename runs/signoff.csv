@@ -1,17 +1,17 @@
 name,figure,value
 srch,bench_lanes,24
 srch,bench_realtime_hypotheses,2302.2
-srch,cell_area_um2,1.10083e+06
+srch,cell_area_um2,1.11776e+06
 srch,core_area_um2,3.24572e+06
 srch,die_area_um2,3.32656e+06
-srch,excepted_endpoints,5569
+srch,excepted_endpoints,5763
 srch,exceptions,23
-srch,hold_slack_ns,0.020099
+srch,hold_slack_ns,0.037334
 srch,max_delays_ns,27.954
 srch,period_ns,8.477
-srch,power_mw,58.9551
+srch,power_mw,56.2328
 srch,realtime_hypothesis_ratio,0.999219
-srch,setup_slack_ns,0.529231
-srch,synth_cells,53551
-srch,timed_endpoints,38027
-srch,wire_length_um,3.16723e+06
+srch,setup_slack_ns,0.227756
+srch,synth_cells,54578
+srch,timed_endpoints,38609
+srch,wire_length_um,3.25276e+06
