@@ -693,6 +693,9 @@ with margins of 21 sites and 3 rows. The two RTL changes made after freeze
 keep the same 8,155 flip-flops, and run B8 synthesized 51,629 cells, so the
 outline stands. Release 1.1's function adds 34 flip-flops, and run V1
 synthesized 53,520 cells with 8,189 flip-flops in the same outline.
+Release 3.1's sweeper adds a second sweep position and the count of the
+positions' lead, and run Y1 synthesized 54,587 cells with 8,285
+flip-flops, 52.8% starting utilization in the frozen outline.
 
 .. code-block:: text
 
@@ -857,5 +860,8 @@ same RTL out again with the spare-cell islands. Release 3.0 mends two
 faults of that RTL, the read data lost under a core reset and the
 sweeper's wait on a full queue (design review, findings G1 and G2), and is
 laid out anew with the same islands, so it is the base for later
-metal-only changes. A later RTL change needs a reason from a report, a
-review or a failing test.
+metal-only changes. Release 3.1 mends the sweeper again (design review,
+finding G3): each system has a sweep position of its own, and a push to a
+full queue waits instead of being passed over. It is laid out anew with
+the same flow and islands and replaces release 3.0 as that base. A later
+RTL change needs a reason from a report, a review or a failing test.
