@@ -347,3 +347,30 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - figures equal to X1
      - x2-clean-clone.rst
+   * - Y1
+     - the flow in the checkout from the RTL of commit 4bc8f2d (release 3.1's sweeper); sign-off FAIL on parasitics (tie net ``spare_115_low`` open in extraction) and record; floorplan check failed on the old starting-utilization rule
+     - +0.228 (func, slow, sign-off)
+     - 0
+     - +0.037 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 1,117,760 (sign-off)
+     - y1-y2-release-3.1-closing-run.rst
+   * - Y2
+     - the repair stage of commit 9803b99 again on Y1's routed database (the island's tie cells trade places), sign-off with ``--record``: SIGNOFF PASS, 56.23 mW; own checks passed; closing run of release 3.1
+     - +0.228 (func, slow, sign-off)
+     - 0
+     - +0.037 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 1,117,760 (sign-off)
+     - y1-y2-release-3.1-closing-run.rst
+   * - Y3
+     - ``make signoff`` in a clean clone of commit b64713b (release 3.1's flow inputs), exit status 0; SIGNOFF PASS on ``srch`` (record 18 of 18), ``srch_sky130`` PARTIAL 11 passed, own checks passed; ``--release`` on Y2's build passed
+     - +0.228 (func, slow, sign-off)
+     - 0
+     - +0.037 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - figures equal to Y2
+     - release-3.1.rst
