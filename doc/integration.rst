@@ -674,8 +674,8 @@ builder stops on a ``dont_touch`` flop, and their clock, tied low, keeps
 them off the tree. The scan chains are stitched before the islands are
 placed, so the 420 unused spare flops are on no chain, and the floorplan
 and scan-shift checks leave each of them out of the chain count by name.
-In run X1, chain 0 holds 1,008 flops and chains 1 to 7 hold 1,009 each on
-``clk_core``, and chain 8 holds 88 on ``hclk``.
+In run Y2, chains 0 to 7 hold 1,021 flops each on ``clk_core``, and chain
+8 holds 88 on ``hclk``.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +705,7 @@ The ``dont_touch`` marks stay in the block's database, and neither the
 netlist nor the constraints carry them. No spare has a path to or from a
 port, so the Liberty models, whose arcs run between ports, are not
 affected by them, and no spare name occurs in the models, constraints or
-abstract of W1 or X1.
+abstract of W1, X1 or Y2.
 
 The figures that the chip sees compare with release 2.0's as below.
 
@@ -799,6 +799,59 @@ register. The clock-to-output and setup figures of the Liberty models move
 with the registers' clock arrival, so the chip must take release 3.0's
 models and parasitics with its netlist, never those of an earlier release.
 
+Release 3.1: the sweeper mended again
+=====================================
+
+Release 3.1 mends the sweeper of release 3.0 and is laid out anew with the
+same flow, hooks and spare-cell islands. Its ports, pins, outline,
+supplies and constraints are those of release 3.0, and it replaces release
+3.0 as the base for later changes in the metal layers alone. Each system
+has a sweep position of its own, a sweeper push to a full queue waits for
+room instead of being passed over, and ``SWEEPS`` counts a sweep once both
+positions have completed it (specification, section Sweeper). Software
+sees each pilot searched at the rate of its set with the queues full, and
+the interrupts and registers are otherwise unchanged. The figures here
+come from its closing run Y2 (``runs/y1-y2-release-3.1-closing-run.rst``),
+that run's sign-off and ``make check-clocks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off and ``make check-clocks``)
+     - Release 3.0 (X1)
+     - Release 3.1 (Y2)
+   * - Power at the workload, typical, ``func``
+     - 58.96 mW
+     - 56.23 mW
+   * - Setup, ``func``, slow
+     - +0.529 ns
+     - +0.228 ns
+   * - Hold, ``func``, fast
+     - +0.020 ns
+     - +0.037 ns
+   * - Mean clock arrival at the registers, slow
+     - 2.259 ns
+     - 2.259 ns
+   * - Port register skew, slow
+     - 0.211 ns
+     - 0.224 ns
+   * - Clock-pin slew at typical
+     - 132.4 ps
+     - 141.6 ps
+   * - SRAM clocks ahead of the registers' mean, slow
+     - 1.220 to 1.446 ns
+     - 1.221 to 1.451 ns
+   * - Static IR drop
+     - 0.402%
+     - 0.381%
+
+The power falls by 2.72 mW, because the pilot-set table is no longer read
+while both queues are full. The worst hold path at fast runs from the
+input ``st_1x_time[10]`` into the 1x system-time register. The
+clock-to-output and setup figures of the Liberty models move with the
+registers' clock arrival, so the chip must take release 3.1's models and
+parasitics with its netlist, never those of an earlier release.
+
 Hand-off views
 ==============
 
@@ -806,12 +859,12 @@ Hand-off views
 final database of the repair stage (``make eco``). The views are written
 into a folder that ends in ``.partial``, which takes the final name only
 once every view is complete and has passed the script's own checks. The
-views of releases 1.0 to 2.1 are written by ``make handoff`` in a checkout
+views of releases 1.0 to 3.0 are written by ``make handoff`` in a checkout
 of their commits (README, section Status), where release 1.1 writes them
 from the database of its ECO. Every later release keeps release 1.0's
 ports, pins, outline and constraints, so the sets of views differ only
-inside the block. The sections on releases 1.1 to 3.0 above give what each
-changed, and the views of releases 2.1 and 3.0 also hold the spare cells.
+inside the block. The sections on releases 1.1 to 3.1 above give what each
+changed, and the views of releases 2.1 to 3.1 also hold the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -865,19 +918,19 @@ changed, and the views of releases 2.1 and 3.0 also hold the spare cells.
      - as the func models, and constraints at the functional inputs
 
 The figures in this section come from ``make handoff`` on the final
-database of release 3.0's closing run X1, from that run's sign-off
+database of release 3.1's closing run Y2, from that run's sign-off
 (``signoff run signoff/srch.toml --record``, SIGNOFF PASS) and from the
-own checks on the same database. Where a subsection gives a study that was
-made once on an older database, it names that database, and the study was
-not repeated on X1. On X1 the abstract check found the 427 signal pins
+own checks on the same database. Where a subsection gives a figure or a
+study taken on an older database (release 3.0's run X1, or earlier), it
+names that run, and the figure was not taken again on Y2. On Y2 the abstract check found the 427 signal pins
 clear, the netlist and parasitics equalled sign-off's (largest relative
-difference 5.0e-06), and the 138 model figures were at most 0.03 ps
-optimistic and up to 0.073 ns pessimistic against flat timing.
+difference 5.0e-06), and the 138 model figures were at most 0.05 ps
+optimistic and up to 0.071 ns pessimistic against flat timing.
 
 Abstract
 --------
 
-In run X1's abstract the signal pins are 0.20 um wide and 0.72 um deep at
+In run Y2's abstract the signal pins are 0.20 um wide and 0.72 um deep at
 the die edge, on Metal3 on the west and east sides and on Metal4 on the
 south and north sides, at a pitch of at least 1.26 um (Metal3) and 1.44 um
 (Metal4). Metal1 to Metal5 are obstructed over the whole block except for
@@ -896,21 +949,21 @@ straps are the ``VDD`` and ``VSS`` pins.
 obstruction comes closer than the layer's minimum spacing to a signal pin
 or to the strip between the pin and the nearest die edge, or when any
 metal of the layout on an obstructed or pin layer is left open without
-belonging to a pin. On run X1 it reported::
+belonging to a pin. On run Y2 it reported::
 
   check_lef: 278 signal pins on Metal3 clear by 0.21 um, 149 signal pins on
   Metal4 clear by 0.21 um, no other metal of Metal1, Metal2, Metal3, Metal4,
   Metal5, TopMetal1 exposed
 
 ``make check-lef-case`` puts the pins back under whole-layer obstructions,
-as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run X1
+as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run Y2
 the check failed on all 427 signal pins, for example::
 
   FAIL: dec_in_data[0]: the Metal3 obstruction comes within 0.21 um of the pin
   or its access from the west edge, at (0,650.27;0.93,650.89)
 
 Pin access was tried once, during release 1.0 with that release's
-abstract, and not on X1. In a trial chip of six nets, OpenROAD's detailed
+abstract, and not on Y2. In a trial chip of six nets, OpenROAD's detailed
 router connected pins on all four sides without a violation through either
 abstract, because it reaches a pin under an obstruction as well, so it
 cannot tell the two apart. Pin access by the chip's own router was not
