@@ -16,8 +16,8 @@ pins, outline and constraints are those of release 3.0, and it is the base
 for later metal-only changes. Its figures come from run Y2
 (``y1-y2-release-3.1-closing-run.rst``), the repair stage run again on the
 routed database of run Y1 and ``signoff run signoff/srch.toml --record``
-on its final database. Release 3.1 is the commit that lands
-this record's first version. A tag (``v3.1``) is made on the release
+on its final database. Release 3.1 is commit 1601c3b, which landed
+this record's first version; the next commit only names it. A tag (``v3.1``) is made on the release
 commit at hand-off; the repository itself holds no tag.
 
 Changes

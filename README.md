@@ -82,14 +82,14 @@ hypothesis-chip of the workload, the power over 2,302.2 hypotheses at
 
 ## Status
 
-Release 3.1 is the commit that brings this README to release 3.1, with run Y2 as its closing run
+Release 3.1 is commit 1601c3b, with run Y2 as its closing run
 (`runs/release-3.1.rst`). Run Y3, `make signoff` in a clean clone of
 commit b64713b beside the lock, exited with status 0: SIGNOFF PASS on
 `srch` (30 passed, record 18 of 18), every function and logic check of
 `srch_sky130` passed (PARTIAL, 11 passed, layout not run), and every own
 check passed, with every figure and the final netlist equal to Y2's.
 `signoff run signoff/srch.toml --release` on Y2's build gave SIGNOFF PASS
-with nothing held open. That commit differs from b64713b only in
+with nothing held open. Commit 1601c3b differs from b64713b only in
 documents and run records. The RTL of release 3.1 was frozen at commit
 4bc8f2d, whose mend is finding G3 of the design review: each system has a
 sweep position of its own, both walking one sweep sequence, a push whose
@@ -117,7 +117,7 @@ release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 | 2.0 | ca5bc1b | V6, rebuilt as V7 (and as W0, its power only) | `make eco`, then `make handoff` |
 | 2.1 | 1b97031 | W1, rebuilt as W2 | `make eco`, then `make handoff` |
 | 3.0 | 72c17a2 | X1, rebuilt as X2 | `make eco`, then `make handoff` |
-| 3.1 | the commit that brings this README to release 3.1 | Y2 (after Y1), rebuilt as Y3 | `make eco`, then `make handoff` |
+| 3.1 | 1601c3b | Y2 (after Y1), rebuilt as Y3 | `make eco`, then `make handoff` |
 
 `make signoff` at the commit of an earlier release rebuilds and signs off
 that release. Its lock check then fails if the clone stands beside a lock
