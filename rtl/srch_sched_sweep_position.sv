@@ -6,6 +6,7 @@ module srch_sched_sweep_position #(
   input  logic        sweep_en,
   input  logic [3:0]  cand_every,
   input  logic [3:0]  nbr_every,
+  input  logic        queue_busy,
   output logic [5:0]  index,
   input  logic [3:0]  flags,
   output logic        push_req,
@@ -59,7 +60,9 @@ module srch_sched_sweep_position #(
 
   // One entry is decided a cycle. A neighbor of the other system takes the
   // neighbor turn without a push, so both positions keep the same round robin.
-  assign decide      = state == S_SWEEP && sweep_en;
+  // Both positions stand still while a register push or a pop has the queue
+  // port, so positions at the same entry stay in step and never push together.
+  assign decide      = state == S_SWEEP && sweep_en && !queue_busy;
   assign turn        = enabled && set == 2'd2 && neighbor_due;
   assign visit       = enabled && (set == 2'd0 || (set == 2'd1 && cand_sweep) || turn);
   assign decide_push = decide && visit && system == SYSTEM;
@@ -91,7 +94,7 @@ module srch_sched_sweep_position #(
     end else begin
       case (state)
         S_START: begin
-          if (sweep_en) begin
+          if (sweep_en && !queue_busy) begin
             cand_sweep      <= next_cand;
             nbr_sweep       <= next_nbr;
             cand_count      <= next_cand ? 4'd0 : cand_count + 4'd1;
@@ -135,13 +138,15 @@ module srch_sched_sweep_position #(
 
         // neighbor round robin wraps to the lowest enabled neighbor
         S_WRAP: begin
-          if (!wrap_turn) begin
-            state <= S_DONE;
-          end else if (!wrap_push || push_grant) begin
-            nbr_pushed <= 1'b1;
-            nbr_fresh  <= 1'b0;
-            nbr_last   <= nbr_first;
-            state      <= S_DONE;
+          if (!queue_busy) begin
+            if (!wrap_turn) begin
+              state <= S_DONE;
+            end else if (!wrap_push || push_grant) begin
+              nbr_pushed <= 1'b1;
+              nbr_fresh  <= 1'b0;
+              nbr_last   <= nbr_first;
+              state      <= S_DONE;
+            end
           end
         end
 
