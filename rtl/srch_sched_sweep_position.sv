@@ -7,8 +7,12 @@ module srch_sched_sweep_position #(
   input  logic [3:0]  cand_every,
   input  logic [3:0]  nbr_every,
   input  logic        queue_busy,
-  output logic [5:0]  index,
-  input  logic [3:0]  flags,
+  input  logic        table_write,
+  input  logic [5:0]  table_index,
+  input  logic [3:0]  table_flags,
+  input  logic [3:0]  first_flags,
+  output logic [5:0]  ahead,
+  input  logic [3:0]  ahead_flags,
   output logic        push_req,
   output logic [5:0]  push_entry,
   input  logic        push_grant,
@@ -35,6 +39,7 @@ module srch_sched_sweep_position #(
   logic       nbr_first_valid;
   logic [5:0] nbr_first;
   logic       nbr_first_system;
+  logic [3:0] flags;
 
   logic       enabled;
   logic       system;
@@ -49,8 +54,11 @@ module srch_sched_sweep_position #(
   logic       wrap_turn;
   logic       wrap_push;
   logic       hold_start;
+  logic       advance;
+  logic [3:0] next_first;
+  logic [3:0] next_ahead;
+  logic [3:0] next_here;
 
-  assign index        = entry;
   assign enabled      = flags[3];
   assign system       = flags[2];
   assign set          = flags[1:0];
@@ -76,6 +84,26 @@ module srch_sched_sweep_position #(
   assign hold_start = decide_push && !push_grant;
 
   assign sweep_done = state == S_DONE;
+
+  // The bits of the entry to decide are loaded a cycle ahead, which keeps the
+  // copy's 64-to-1 selection off the push path. A table write of that entry
+  // in the same cycle is taken straight from the write, so every decision
+  // sees the copy as it stands.
+  assign ahead      = entry + 6'd1;
+  assign advance    = (decide && !hold_start) || (state == S_HOLD && push_grant);
+  assign next_first = table_write && table_index == 6'd0 ? table_flags : first_flags;
+  assign next_ahead = table_write && table_index == ahead ? table_flags : ahead_flags;
+  assign next_here  = table_write && table_index == entry ? table_flags : flags;
+
+  always_ff @(posedge clk) begin
+    if (state == S_START) begin
+      flags <= next_first;
+    end else if (advance) begin
+      flags <= next_ahead;
+    end else begin
+      flags <= next_here;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
