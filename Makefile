@@ -215,7 +215,7 @@ check-floorplan-case: $(own_layout)
 
 # per-unit cell table of the specification
 
-unit_table_run ?= Y1
+unit_table_run ?= Z3
 unit_netlist ?= $(srch_results)/1_2_yosys.v
 # the slow corner, which synthesis maps to
 unit_libs := $(platform_dir)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

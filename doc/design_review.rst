@@ -440,3 +440,66 @@ request-meeting rules of the specification.
        counts a sweep once both positions have completed it.
      - ``sweep_full`` (its equal-shares and neighbor-turn phases) at 24,
        32 and 40 lanes, ``collide``
+
+Release 3.2
+===========
+
+Release 3.1's two sweep positions shared the pilot-set table's port, which
+halved the rate at which a sweep fed the queues, also with a table of one
+system only. The sweeper was mended in the RTL, and the mend was read
+against the sets, rates, round robin, request-meeting rules, resets and
+scan of the specification. It was also simulated at the sweeper's ports
+against release 3.1's sweeper on 240 random tables, with random port and
+queue timing, and at the scheduler's ports with random table writes and
+core resets, comparing the copy with the table in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G4
+     - One enabled 1x entry with ``Nc`` = 100 and ``Nn`` = 1, no EV-DO
+       entry, the 1x buffer primed with 4,096 samples: with ``RUN_1X``
+       and ``SWEEP`` set a sweep takes 133.8 cycles and the array is
+       busy 74 to 75% of the time, and once the 1x queue has been full it
+       falls from 128 to 80 in 20,000 cycles. Each position read every
+       entry, and the two took turns at the table port.
+     - serious
+     - The sweeper keeps a copy of every entry's enable, system and set
+       bits, written with the table, and each position decides one entry
+       a cycle from it with no table read, so a sweep takes 67 cycles.
+     - ``sweep_full`` (its sweep-rate phase) at 24, 32 and 40 lanes,
+       ``collide``
+   * - G5
+     - Entries 0 and 63 EV-DO and 1 to 62 1x, all active, neither queue
+       full. A register push meets the EV-DO position's push of entry 63,
+       so that position alone waits and falls a cycle behind. In the next
+       sweep its push of entry 0 meets the 1x pushes of entries 1 to 62,
+       waits 62 cycles, and its sweep takes 129 cycles.
+     - serious
+     - Neither position moves while a register push or a pop has the
+       queue port, so the positions decide the same entry in the same
+       cycle and never push together until one waits on its full queue.
+     - ``sweep_full`` (its in-step phase)
+   * - G6
+     - The copy was written on its gated clock from the table port's
+       registers, which change at that edge, so RTL simulation could
+       take the next access's index or data. The bench's results moved
+       with an unrelated print statement.
+     - minor
+     - The copy takes the index and bits from the register bank's held
+       command, which stays stable through that edge.
+     - the bench's trace signatures on the RTL and both netlists
+   * - G7
+     - A table write in test mode, or scan shift, changes the copy but
+       not the table, so after a scan test the sweeper can push an entry
+       that the table holds disabled.
+     - minor
+     - None in the design. The interface specification requires every
+       entry to be written after a scan test before ``SWEEP`` is set.
+     - not tested, since the bench runs no scan test with the sweeper

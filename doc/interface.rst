@@ -412,8 +412,10 @@ entry i in one macro write, so the low word must be written first. A read of
 the next read of any ``TABLE_HI`` returns. Result entries are read the same
 way: ``RESULT_ENERGY`` latches the delay that ``RESULT_DELAY`` returns.
 Both latches read 0 after a core reset until the first such read. The
-table is not cleared by reset. Result entries that no task has written read
-as unknown.
+table is not cleared by reset, and its entries are unknown from power-up
+until written, so every entry must be written before ``SWEEP`` is first
+set after power-up or after a scan test. Result entries that no task has
+written read as unknown.
 
 Pilot-set table entry
 ---------------------
@@ -561,7 +563,7 @@ idle cycles.
    * - Result SRAM
      - sorter write, report read, register read
    * - Pilot-set table
-     - register write, dispatcher read, register read, sweeper read
+     - register write, dispatcher read, register read
    * - Task queue
      - register push, dispatcher pop, sweeper push
 

@@ -345,34 +345,48 @@ and the two positions follow the same sequence as long as the table and
 in the 1x queue therefore follow the sweep order of the 1x entries, and
 likewise for EV-DO, however the two queues fill.
 
-A position reads one entry a cycle while the table port has no request of
-higher priority, and the two positions take turns while both read. The
-entry is decided when its data return, three cycles after the read. A push
-is made in that cycle if the position's own queue holds fewer than 128
-tasks and neither a register push nor a pop takes the queue port. Of two
-pushes in one cycle, the 1x push goes first, unless the 1x queue is full and
-the EV-DO queue is not. A push that is not made is held: the position makes
-no read until the push has been made in a later cycle, and reads the
-entries after it again. The end-of-sweep neighbor push is held the same
-way. A full queue thus stops only its own system's position, and with the
-sweeper enabled both queues stay full while their tasks take longer than a
-sweep. The queue level that decides is the one at the start of the cycle,
-so a push or pop in the same cycle counts only from the next one. A sweep
-without contention takes 70 cycles for a position that reads alone, and
-about 140 cycles for each position while both read.
+The sweeper keeps a copy of the enable, system and set bits of every table
+entry in flip-flops. The copy is written in the cycle in which the table
+macro is written, and a core reset leaves it as it leaves the table, so from
+the first write of an entry the copy holds that entry's bits as the table
+does. Scan shift loads the copy and not the table, so after a scan test
+every entry must be written again. The sweeper makes no table read.
 
-Clearing ``SWEEP`` stops each position before its next read. Entries already
-read are still decided, and their pushes, a held push and the end-of-sweep
-push are still made, each as soon as its queue has room. The entries read
-after a held push are read again only once ``SWEEP`` is set again, so a
-position stopped before entry 63 makes the rest of its sweep, its
-end-of-sweep push included, only then. A position has completed a sweep once
-it has passed entry 63 and made its end-of-sweep push, if any. ``SWEEPS``
-counts a sweep when both positions have completed it, so while one position
-waits on a full queue the sweeps of the other are counted as the waiting one
-completes them. Sweeps completed after ``SWEEP`` has been cleared are
-counted the same way. The count is exact while neither position is 2^47
-sweeps ahead of the other.
+Each position decides one entry a cycle from the copy, and a push is made
+in that cycle if the position's own queue holds fewer than 128 tasks and
+the other position makes no push of higher priority. In a cycle in which a
+register push or a pop takes the queue port, neither position moves. Of two
+pushes in one cycle, the 1x push goes first, unless the 1x queue is full and
+the EV-DO queue is not. A push that is not made is held: the position stays
+at its entry until the push has been made in a later cycle. The
+end-of-sweep neighbor push is held the same way. A full queue thus stops
+only its own system's position, and with the sweeper enabled both queues
+stay full while their tasks take longer than a sweep. The queue level that
+decides is the one at the start of the cycle, so a push or pop in the same
+cycle counts only from the next one.
+
+A sweep of a position takes 67 cycles: one cycle to start, one for each of
+the 64 entries, one for the end-of-sweep neighbor turn and one to finish.
+Each cycle in which a register push or a pop takes the queue port, and each
+cycle in which a push of the position waits, adds one. Table accesses by
+software and the dispatcher do not delay a sweep. The two positions decide
+the same entry in the same cycle, so they never push together, until one
+of them waits on its full queue. While they are out of step, an EV-DO push
+that meets a 1x push waits, and each such cycle moves the EV-DO position
+one cycle later against the 1x position, so after at most 66 of them, with
+no other wait on a full queue, the two decide the same entry in the same
+cycle again.
+
+Clearing ``SWEEP`` stops each position before it decides its next entry. A
+held push and the end-of-sweep push are still made, each as soon as its
+queue has room. A position stopped before entry 63 makes the rest of its
+sweep, its end-of-sweep push included, once ``SWEEP`` is set again. A
+position has completed a sweep once it has passed entry 63 and made its
+end-of-sweep push, if any. ``SWEEPS`` counts a sweep when both positions
+have completed it, so while one position waits on a full queue the sweeps
+of the other are counted as the waiting one completes them. Sweeps
+completed after ``SWEEP`` has been cleared are counted the same way. The
+count is exact while neither position is 2^47 sweeps ahead of the other.
 
 Dispatcher
 ----------
@@ -482,8 +496,8 @@ stay low for at least one full ``hclk`` cycle.
 ``test_mode`` bypasses the reset synchronizers and holds the memory enables
 of every macro inactive. Clock gates (``sg13g2_slgcp_1``, sky130
 ``sdlclkp``) stop the lanes in groups of eight, the shadow taps, the energy
-unit, the sorter and the register banks when idle. Their test enable is
-``scan_en``.
+unit, the sorter, the register banks and the sweeper's copy of the table
+bits when idle. Their test enable is ``scan_en``.
 
 Full scan has eight chains on ``clk_core``, balanced within 10%, and one on
 ``hclk``. No chain mixes domains or ends on a synchronizer's first stage. In
@@ -508,10 +522,11 @@ release 1.1.
 Reset of one domain
 -------------------
 
-A core reset alone stops all tasks, clears the queue pointers, the sweeper,
-the lanes, the sorter, the result slots and the peak link, and clears
-``pk_valid`` and ``dec_out_valid``. The pilot-set table keeps its contents,
-since it is a memory, but ``W`` returns to 0 and both systems must prime
+A core reset alone stops all tasks, clears the queue pointers, the sweep
+positions and the sweep count, the lanes, the sorter, the result slots and
+the peak link, and clears ``pk_valid`` and ``dec_out_valid``. The pilot-set
+table keeps its contents, since it is a memory, and so does the sweeper's
+copy of its bits, but ``W`` returns to 0 and both systems must prime
 again. The AHB slave answers ERROR to an access in flight when the core
 reset asserts, unless the core had finished it and the acknowledge has
 reached the slave, and to every access until the core domain has been
@@ -551,7 +566,7 @@ Memories
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 1
      - two sky130_sram_1kbyte_1rw1r_32x256_8
-     - software writes, sweeper and dispatcher read
+     - software writes and reads, the dispatcher reads
    * - Task queue
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 1
@@ -695,7 +710,10 @@ outline stands. Release 1.1's function adds 34 flip-flops, and run V1
 synthesized 53,520 cells with 8,189 flip-flops in the same outline.
 Release 3.1's sweeper adds a second sweep position and the count of the
 positions' lead, and run Y1 synthesized 54,587 cells with 8,285
-flip-flops, 52.8% starting utilization in the frozen outline.
+flip-flops, 52.8% starting utilization in the frozen outline. Release
+3.2's copy of the table bits adds 256 flip-flops and the positions' entry
+registers eight, and run Z3 synthesized 56,521 cells with 8,528
+flip-flops, 53.6% starting utilization in the frozen outline.
 
 .. code-block:: text
 
@@ -863,5 +881,11 @@ laid out anew with the same islands, so it is the base for later
 metal-only changes. Release 3.1 mends the sweeper again (design review,
 finding G3): each system has a sweep position of its own, and a push to a
 full queue waits instead of being passed over. It is laid out anew with
-the same flow and islands and replaces release 3.0 as that base. A later
-RTL change needs a reason from a report, a review or a failing test.
+the same flow and islands and replaces release 3.0 as that base. Release
+3.2 mends the sweep time of release 3.1 (design review, findings G4 to
+G7): the sweeper decides each entry from its own copy of the table's
+enable, system and set bits, so neither position waits for the table port,
+and both positions stand still while the queue port is taken. It is laid out
+anew with the same flow and islands and replaces release 3.1 as that base.
+A later RTL change needs a reason from a report, a review or a failing
+test.

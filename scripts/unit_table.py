@@ -23,7 +23,7 @@ ROWS = [
     ("Report", "``u_report``",
      ["u_report"]),
     ("Scheduler and queues", "``u_sched``, ``u_sched/u_dispatch``, ``u_sched/u_sweeper`` and its ``u_position_*``",
-     ["u_sched", "u_sched/u_dispatch", "u_sched/u_sweeper/**"]),
+     ["u_sched", "u_sched/u_dispatch", "u_sched/u_sweeper", "u_sched/u_sweeper/u_position_*"]),
     ("Registers", "``u_regs``",
      ["u_regs"]),
     ("AHB slave", "``u_ahb``",
