@@ -473,8 +473,7 @@ core resets, comparing the copy with the table in every cycle.
      - The sweeper keeps a copy of every entry's enable, system and set
        bits, written with the table, and each position decides one entry
        a cycle from it with no table read, so a sweep takes 67 cycles.
-     - ``sweep_full`` (its sweep-rate phase) at 24, 32 and 40 lanes,
-       ``collide``
+     - ``sweep_full`` (its phase F) at 24, 32 and 40 lanes, ``collide``
    * - G5
      - Entries 0 and 63 EV-DO and 1 to 62 1x, all active, neither queue
        full. A register push meets the EV-DO position's push of entry 63,
@@ -485,7 +484,8 @@ core resets, comparing the copy with the table in every cycle.
      - Neither position moves while a register push or a pop has the
        queue port, so the positions decide the same entry in the same
        cycle and never push together until one waits on its full queue.
-     - ``sweep_full`` (its in-step phase)
+     - ``sweep_full`` (its phase G, one register push a run across the
+       EV-DO pushes of a sweep) at 24, 32 and 40 lanes
    * - G6
      - The copy was written on its gated clock from the table port's
        registers, which change at that edge, so RTL simulation could

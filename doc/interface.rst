@@ -570,7 +570,9 @@ idle cycles.
 A sample write and a read of the same word of a sample buffer never meet,
 since passes read complete words only. A register push and a sweeper push to
 the same queue in one cycle are both carried out, the register push first
-and the sweeper push in a later cycle, since the sweeper holds it. A
+and the sweeper push in a later cycle, since the sweeper holds it. In a
+cycle with a register push to either queue, made or dropped, or a pop,
+the sweeper makes no push and both its positions stand still. A
 register push to a full queue is dropped and raises ``PUSH_DROPPED``. A
 sweeper push to a full queue waits, without an interrupt, until the queue
 has room, while the sweeper's pushes to the other queue go on. A 1x and an

@@ -355,7 +355,8 @@ every entry must be written again. The sweeper makes no table read.
 Each position decides one entry a cycle from the copy, and a push is made
 in that cycle if the position's own queue holds fewer than 128 tasks and
 the other position makes no push of higher priority. In a cycle in which a
-register push or a pop takes the queue port, neither position moves. Of two
+register push, to either queue and whether made or dropped, or a pop takes
+the queue port, neither position moves. Of two
 pushes in one cycle, the 1x push goes first, unless the 1x queue is full and
 the EV-DO queue is not. A push that is not made is held: the position stays
 at its entry until the push has been made in a later cycle. The
