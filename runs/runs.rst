@@ -3,10 +3,11 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the sign-off figures of run X1 (rows ``srch``,
-release 3.0), written by ``signoff run --record``; those of runs B10
-(release 1.0), U10 (release 1.1), V6 (release 2.0) and W1 (release 2.1)
-are in their release records and in the file at their release commits. Later runs are compared with it. Timing is the
+``signoff.csv`` holds the sign-off figures of run Z3 (rows ``srch``,
+release 3.2), written by ``signoff run --record``; those of runs B10
+(release 1.0), U10 (release 1.1), V6 (release 2.0), W1 (release 2.1), X1
+(release 3.0) and Y2 (release 3.1) are in their release records and in the
+file at their release commits. Later runs are compared with it. Timing is the
 func mode at the slow corner for setup and the fast corner for hold, with
 5% derates and the uncertainties. Placement figures use placement
 parasitics and ideal clocks.
@@ -374,3 +375,30 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - figures equal to Y2
      - release-3.1.rst
+   * - Z1
+     - the flow in the checkout from the RTL of commit 5e74332 (the copy of the table bits); stopped in detailed routing once a review found the positions could fall out of step
+     - +0.053 (global route, after its repair)
+     - 0
+     - not reached
+     - 0 (global route)
+     - not reached
+     - not reached
+     - z1-z3-release-3.2-closing-run.rst
+   * - Z2
+     - the flow in the checkout from the RTL of commit c4bb733 (positions stand still while the queue port is taken); global routing found -0.456 ns in the copy's selection, stopped in detailed routing
+     - +0.078 (global route, after its repair)
+     - 0
+     - not reached
+     - 0 (global route)
+     - not reached
+     - not reached
+     - z1-z3-release-3.2-closing-run.rst
+   * - Z3
+     - the flow in the checkout from the RTL of commit 46ff13b (entry bits loaded a cycle ahead, copy written from the held command), sign-off with ``--record``: SIGNOFF PASS, 55.77 mW; own checks passed; closing run of release 3.2
+     - +0.225 (func, slow, sign-off)
+     - 0
+     - +0.071 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 1,146,040 (sign-off)
+     - z1-z3-release-3.2-closing-run.rst
