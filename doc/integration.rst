@@ -674,8 +674,8 @@ builder stops on a ``dont_touch`` flop, and their clock, tied low, keeps
 them off the tree. The scan chains are stitched before the islands are
 placed, so the 420 unused spare flops are on no chain, and the floorplan
 and scan-shift checks leave each of them out of the chain count by name.
-In run Y2, chains 0 to 7 hold 1,021 flops each on ``clk_core``, and chain
-8 holds 88 on ``hclk``.
+In run Z3, chain 0 holds 1,047 flops and chains 1 to 7 hold 1,052 each on
+``clk_core``, and chain 8 holds 88 on ``hclk``.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +705,7 @@ The ``dont_touch`` marks stay in the block's database, and neither the
 netlist nor the constraints carry them. No spare has a path to or from a
 port, so the Liberty models, whose arcs run between ports, are not
 affected by them, and no spare name occurs in the models, constraints or
-abstract of W1, X1 or Y2.
+abstract of W1, X1, Y2 or Z3.
 
 The figures that the chip sees compare with release 2.0's as below.
 
@@ -852,6 +852,61 @@ clock-to-output and setup figures of the Liberty models move with the
 registers' clock arrival, so the chip must take release 3.1's models and
 parasitics with its netlist, never those of an earlier release.
 
+Release 3.2: the sweep time mended
+==================================
+
+Release 3.2 mends the sweep time of release 3.1 and is laid out anew with
+the same flow, hooks and spare-cell islands. Its ports, pins, outline,
+supplies and constraints are those of release 3.1, and it replaces release
+3.1 as the base for later changes in the metal layers alone. The sweeper
+decides each entry from its own copy of the table's enable, system and
+set bits, so a sweep takes 67 cycles whatever the other system's position
+does, and both positions stand still while a register push or a pop has
+the queue port (specification, section Sweeper). Software sees the queues
+fed twice as fast as in release 3.1 with short tasks, and must write every
+table entry before it first sets ``SWEEP`` after power-up or a scan test.
+The figures here come from its closing run Z3
+(``runs/z1-z3-release-3.2-closing-run.rst``), that run's sign-off and
+``make check-clocks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off and ``make check-clocks``)
+     - Release 3.1 (Y2)
+     - Release 3.2 (Z3)
+   * - Power at the workload, typical, ``func``
+     - 56.23 mW
+     - 55.77 mW
+   * - Setup, ``func``, slow
+     - +0.228 ns
+     - +0.225 ns
+   * - Hold, ``func``, fast
+     - +0.037 ns
+     - +0.071 ns
+   * - Mean clock arrival at the registers, slow
+     - 2.259 ns
+     - 2.231 ns
+   * - Port register skew, slow
+     - 0.224 ns
+     - 0.391 ns
+   * - Clock-pin slew at typical
+     - 141.6 ps
+     - 94.2 ps
+   * - SRAM clocks ahead of the registers' mean, slow
+     - 1.221 to 1.451 ns
+     - 1.256 to 1.479 ns
+   * - Static IR drop
+     - 0.381%
+     - 0.427%
+
+The worst hold path at fast runs from the input ``st_1x_time[5]`` into the
+1x system-time register, and the largest port register deviation is at
+``u_array/u_systime_1x/write_data[7]``. The clock-to-output and setup
+figures of the Liberty models move with the registers' clock arrival, so
+the chip must take release 3.2's models and parasitics with its netlist,
+never those of an earlier release.
+
 Hand-off views
 ==============
 
@@ -859,12 +914,12 @@ Hand-off views
 final database of the repair stage (``make eco``). The views are written
 into a folder that ends in ``.partial``, which takes the final name only
 once every view is complete and has passed the script's own checks. The
-views of releases 1.0 to 3.0 are written by ``make handoff`` in a checkout
+views of releases 1.0 to 3.1 are written by ``make handoff`` in a checkout
 of their commits (README, section Status), where release 1.1 writes them
 from the database of its ECO. Every later release keeps release 1.0's
 ports, pins, outline and constraints, so the sets of views differ only
-inside the block. The sections on releases 1.1 to 3.1 above give what each
-changed, and the views of releases 2.1 to 3.1 also hold the spare cells.
+inside the block. The sections on releases 1.1 to 3.2 above give what each
+changed, and the views of releases 2.1 to 3.2 also hold the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -918,19 +973,20 @@ changed, and the views of releases 2.1 to 3.1 also hold the spare cells.
      - as the func models, and constraints at the functional inputs
 
 The figures in this section come from ``make handoff`` on the final
-database of release 3.1's closing run Y2, from that run's sign-off
+database of release 3.2's closing run Z3, from that run's sign-off
 (``signoff run signoff/srch.toml --record``, SIGNOFF PASS) and from the
 own checks on the same database. Where a subsection gives a figure or a
 study taken on an older database (release 3.0's run X1, or earlier), it
-names that run, and the figure was not taken again on Y2. On Y2 the abstract check found the 427 signal pins
-clear, the netlist and parasitics equalled sign-off's (largest relative
-difference 5.0e-06), and the 138 model figures were at most 0.05 ps
-optimistic and up to 0.071 ns pessimistic against flat timing.
+names that run, and the figure was not taken again on Z3. On Z3 the
+abstract check found the 427 signal pins clear, the netlist and
+parasitics equalled sign-off's (largest relative difference 5.0e-06), and
+the 138 model figures were at most 0.03 ps optimistic and up to 0.079 ns
+pessimistic against flat timing.
 
 Abstract
 --------
 
-In run Y2's abstract the signal pins are 0.20 um wide and 0.72 um deep at
+In run Z3's abstract the signal pins are 0.20 um wide and 0.72 um deep at
 the die edge, on Metal3 on the west and east sides and on Metal4 on the
 south and north sides, at a pitch of at least 1.26 um (Metal3) and 1.44 um
 (Metal4). Metal1 to Metal5 are obstructed over the whole block except for
@@ -949,21 +1005,21 @@ straps are the ``VDD`` and ``VSS`` pins.
 obstruction comes closer than the layer's minimum spacing to a signal pin
 or to the strip between the pin and the nearest die edge, or when any
 metal of the layout on an obstructed or pin layer is left open without
-belonging to a pin. On run Y2 it reported::
+belonging to a pin. On run Z3 it reported::
 
   check_lef: 278 signal pins on Metal3 clear by 0.21 um, 149 signal pins on
   Metal4 clear by 0.21 um, no other metal of Metal1, Metal2, Metal3, Metal4,
   Metal5, TopMetal1 exposed
 
 ``make check-lef-case`` puts the pins back under whole-layer obstructions,
-as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run Y2
+as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run Z3
 the check failed on all 427 signal pins, for example::
 
   FAIL: dec_in_data[0]: the Metal3 obstruction comes within 0.21 um of the pin
   or its access from the west edge, at (0,650.27;0.93,650.89)
 
 Pin access was tried once, during release 1.0 with that release's
-abstract, and not on Y2. In a trial chip of six nets, OpenROAD's detailed
+abstract, and not on Z3. In a trial chip of six nets, OpenROAD's detailed
 router connected pins on all four sides without a violation through either
 abstract, because it reaches a pin under an obstruction as well, so it
 cannot tell the two apart. Pin access by the chip's own router was not
