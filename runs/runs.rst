@@ -402,3 +402,12 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - 1,146,040 (sign-off)
      - z1-z3-release-3.2-closing-run.rst
+   * - Z4
+     - ``make signoff`` in a clean clone of commit b174e63 (release 3.2's flow inputs); SIGNOFF PASS on ``srch`` (record 18 of 18), ``srch_sky130`` PARTIAL 11 passed, own checks passed, final netlist equal to Z3's; exit status not kept; ``--release`` on Z3's build passed
+     - +0.225 (func, slow, sign-off)
+     - 0
+     - +0.071 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - figures equal to Z3
+     - release-3.2.rst

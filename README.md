@@ -18,97 +18,100 @@ register read and a sweeper that stopped pushing one system's tasks while
 the other's queue was full. Release 3.1 mends release 3.0's sweeper, which
 passed over every push to a full queue: each system now has a sweep
 position of its own, and a push waits for room, so every entry is searched
-at the rate that its set gives. It is laid out anew with the same islands
-and is the base for later metal-only changes (specification, sections
-Sweeper, Spare-cell islands, and Releases and RTL freeze).
+at the rate that its set gives. Release 3.2 mends release 3.1's sweep
+time: the sweeper decides each entry from its own copy of the table's
+enable, system and set bits instead of sharing the table's port between
+the two positions, so a sweep takes 67 cycles where it took about 134. It
+is laid out anew with the same islands and is the base for later
+metal-only changes (specification, sections Sweeper, Spare-cell islands,
+and Releases and RTL freeze).
 
-<img src="runs/y2_routed.png" alt="routed layout of release 3.1 (run Y2), each unit in its own colour and the spare-cell islands in blue" width="480">
+<img src="runs/z3_routed.png" alt="routed layout of release 3.2 (run Z3), each unit in its own colour and the spare-cell islands in blue" width="480">
 
 ## Targets and results
 
-### Release 3.1
+### Release 3.2
 
-Every figure comes from run Y2 (`runs/y1-y2-release-3.1-closing-run.rst`):
-the flow in the checkout at its pinned 8 threads, from the RTL of commit
-4bc8f2d (run Y1) and the repair stage of commit 9803b99 run again on Y1's
-routed database, and `signoff run signoff/srch.toml --record` on its final
-database, unless another run is named. Run Y3 repeated it with `make
-signoff` in a clean clone (`runs/release-3.1.rst`). The figures of earlier
-releases are in their release records (`runs/release-3.0.rst`, run X1, and
+Every figure comes from run Z3 (`runs/z1-z3-release-3.2-closing-run.rst`):
+the flow in the checkout at its pinned 8 threads from the RTL of commit
+46ff13b, and `signoff run signoff/srch.toml --record` on its final
+database, unless another run is named. Run Z4 repeated it with `make
+signoff` in a clean clone (`runs/release-3.2.rst`). The figures of earlier
+releases are in their release records (`runs/release-3.1.rst`, run Y2, and
 earlier).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power at the sustained workload, typical, `func` | at most 62.0 mW | 56.23 mW (release 3.0, X1: 58.96) | Y2 |
-| Core clock, setup at slow with OCV | 117.96 MHz (8.477 ns), WNS >= 0 | +0.228 ns (func, slow); every mode and corner passes | Y2 |
-| Hold at fast | >= 0 | +0.037 ns (func, fast), +0.056 ns (shift, fast) | Y2 |
-| Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | Y2 |
-| Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | Y2 |
-| Port register skew | within 0.5 ns of the mean (with macros) | 0.224 ns (func, slow) | Y2 |
-| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.221 to 1.451 ns at all nine SRAMs, mean arrival 2.259 ns | Y2, `make check-clocks` |
-| Clock-pin slew | at most 150 ps at typical | 142 ps | Y2 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no violation | Y2 |
-| Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, Y2 |
-| Function, cycle by cycle | the bench's 12 runs and their trace signatures, on the RTL and both netlists | bench and gate-level checks pass on the SG13G2 netlist; `srch_sky130` passes its function and logic checks on the same RTL | Y2 |
+| Power at the sustained workload, typical, `func` | at most 62.0 mW | 55.77 mW (release 3.1, Y2: 56.23) | Z3 |
+| Core clock, setup at slow with OCV | 117.96 MHz (8.477 ns), WNS >= 0 | +0.225 ns (func, slow); every mode and corner passes | Z3 |
+| Hold at fast | >= 0 | +0.071 ns (func, fast), +0.086 ns (shift, fast) | Z3 |
+| Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | Z3 |
+| Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | Z3 |
+| Port register skew | within 0.5 ns of the mean (with macros) | 0.391 ns (func, slow) | Z3 |
+| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.256 to 1.479 ns at all nine SRAMs, mean arrival 2.231 ns | Z3, `make check-clocks` |
+| Clock-pin slew | at most 150 ps at typical | 94.2 ps | Z3 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no violation | Z3 |
+| Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, Z3 |
+| Function, cycle by cycle | the bench's 12 runs and their trace signatures, on the RTL and both netlists | bench and gate-level checks pass on the SG13G2 netlist; `srch_sky130` passes its function and logic checks on the same RTL | Z3 |
+| Sweep time | a sweep without contention no longer than release 3.0's 70 cycles | 67 cycles; one 1x entry of 100-cycle tasks: 67.5 cycles a sweep, array busy 100%, a full 1x queue stays at 128 | bench `sweep_full` |
 | Sweeper with a queue full | each entry searched at its set's rate; no queue empty while the other is full | six active 1x entries behind a full queue: 20 of 120 reports each at 24, 32 and 40 lanes; neighbor turns and EV-DO candidates in the modelled order | bench `sweep_full` |
-| Outline, ports and pins | the outline frozen at RTL freeze; ports and pins unchanged from release 1.1 | 2,297.76 x 1,447.74 um, 427 signal pins, floorplan check passes; 52.81% starting utilization in that outline | Y2 |
-| Spare-cell islands | grid of about 130 um, pin channels at most 130 um apart, 18 cells an island | 210 islands, 3,780 cells; farthest logic cell 92.2 um from an island (placed and final); all spares unused | Y2, `make check-floorplan-final` |
-| Static IR drop | within 3% per rail | 0.381% (4.6 mV) | Y2 |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.75% and 99.06%; 27 of 30 and 20 of 20 | Y2 |
-| Equivalence and comparison with the RTL | proved | equiv and rtl pass | Y2 |
-| DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | Y2 |
-| Scan | 8 chains on clk_core within 10%, 1 on hclk | eight of 1,021 flops and one of 88, the 420 unused spare flops left out by name; shift simulation 0 of 256 bits wrong on every chain | Y2 |
-| Cells | no limit (plan: about 52,000) | 54,587 synthesized; cell area 1,117,760 um2, 63.2% of the core with the macros | Y2 |
+| Outline, ports and pins | the outline frozen at RTL freeze; ports and pins unchanged from release 1.1 | 2,297.76 x 1,447.74 um, 427 signal pins, floorplan check passes; 53.56% starting utilization in that outline | Z3 |
+| Spare-cell islands | grid of about 130 um, pin channels at most 130 um apart, 18 cells an island | 210 islands, 3,780 cells; farthest logic cell 91.4 um (placed) and 91.3 um (final) from an island; all spares unused | Z3, `make check-floorplan-final` |
+| Static IR drop | within 3% per rail | 0.427% (5.1 mV) | Z3 |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.75% and 99.06%; 27 of 30 and 20 of 20 | Z3 |
+| Equivalence and comparison with the RTL | proved | equiv and rtl pass | Z3 |
+| DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | Z3 |
+| Scan | 8 chains on clk_core within 10%, 1 on hclk | chain 0 of 1,047 flops, chains 1 to 7 of 1,052, one of 88, the 420 unused spare flops left out by name; shift simulation 0 of 256 bits wrong on every chain | Z3 |
+| Cells | no limit (plan: about 52,000) | 56,521 synthesized (56,512 by sign-off); cell area 1,146,040 um2, 64.1% of the core with the macros | Z3 |
 
 Power at the sustained workload, typical corner, `func` mode, from
 sign-off's power report:
 
-| Group | X1, release 3.0 (mW) | Y2, release 3.1 (mW) |
-|---|---|---|
-| Clock network | 14.38 | 14.85 |
-| Sequential | 27.06 | 27.72 |
-| Combinational | 9.06 | 8.94 |
-| Macros | 8.45 | 4.71 |
-| Total | 58.96 | 56.23 |
-| Internal, switching, leakage | 44.17, 14.77, 0.02 | 40.98, 15.23, 0.02 |
+| Group | X1, release 3.0 (mW) | Y2, release 3.1 (mW) | Z3, release 3.2 (mW) |
+|---|---|---|---|
+| Clock network | 14.38 | 14.85 | 14.77 |
+| Sequential | 27.06 | 27.72 | 27.74 |
+| Combinational | 9.06 | 8.94 | 8.64 |
+| Macros | 8.45 | 4.71 | 4.63 |
+| Total | 58.96 | 56.23 | 55.77 |
+| Internal, switching, leakage | 44.17, 14.77, 0.02 | 40.98, 15.23, 0.02 | 40.75, 15.01, 0.02 |
 
-The pilot-set table macro (`u_sched/u_table`) falls from 3.83 mW to 0.11
-mW, because a sweep position that holds a push makes no read, so with both
-queues full the table is read only after a pop. The sweeper's own cells
-draw 0.69 mW, 0.23 mW of it in the 48 flip-flops of the sweep count's
-lead. Energy per
-hypothesis-chip of the workload, the power over 2,302.2 hypotheses at
-1.2288 Mchip/s: release 3.0 (X1) 20.84 pJ, release 3.1 (Y2) 19.88 pJ.
+The pilot-set table macro (`u_sched/u_table`) draws 0.03 mW (release 3.0:
+3.83 mW, release 3.1: 0.11 mW), because the sweeper no longer reads it and
+the dispatcher reads it once a task. The sweeper's own cells draw 0.67 mW,
+and the flip-flops of its copy of the table bits are clocked only at table
+writes. Energy per hypothesis-chip of the workload, the power over 2,302.2
+hypotheses at 1.2288 Mchip/s: release 3.0 (X1) 20.84 pJ, release 3.1 (Y2)
+19.88 pJ, release 3.2 (Z3) 19.71 pJ.
 
 ## Status
 
-Release 3.1 is commit 1601c3b, with run Y2 as its closing run
-(`runs/release-3.1.rst`). Run Y3, `make signoff` in a clean clone of
-commit b64713b beside the lock, exited with status 0: SIGNOFF PASS on
-`srch` (30 passed, record 18 of 18), every function and logic check of
-`srch_sky130` passed (PARTIAL, 11 passed, layout not run), and every own
-check passed, with every figure and the final netlist equal to Y2's.
-`signoff run signoff/srch.toml --release` on Y2's build gave SIGNOFF PASS
-with nothing held open. Commit 1601c3b differs from b64713b only in
-documents and run records. The RTL of release 3.1 was frozen at commit
-4bc8f2d, whose mend is finding G3 of the design review: each system has a
-sweep position of its own, both walking one sweep sequence, a push whose
-queue is full or whose port is taken is held until it can be made, and
-`SWEEPS` counts a sweep once both positions have completed it. The bench's
-`sweep_full` run gains the equal-shares, neighbor-turn and EV-DO candidate
-phases, and `collide` checks a stopped sweep exactly (commits 959d2d6,
-556b02f and 6070f30). Two scripts changed with it: the floorplan check
-holds the frozen outline in place of the starting utilization of the
-current RTL, which the second sweep position takes to 52.81% (commit
-a2c639f), and the repair stage finds nets that the extractor leaves open
-and routes them again, a spare island's tie cells trading places first
-(commits 2401698 and 9803b99). No constraint or other setting of the flow
-changed.
+Release 3.2 is the commit that brings this README to release 3.2, with run Z3 as its closing run
+(`runs/release-3.2.rst`). Run Z4, `make signoff` in a clean clone of
+commit b174e63 beside the lock, gave SIGNOFF PASS on `srch` (30 passed,
+record 18 of 18), every function and logic check of `srch_sky130` passed
+(PARTIAL, 11 passed, layout not run), and every own check passed, with
+every figure and the final netlist equal to Z3's. Its shell did not keep
+the exit status, and its log holds no `make` error other than the one of
+a failing case inside a recipe that requires the failure. `signoff run
+signoff/srch.toml --release` on Z3's build gave SIGNOFF PASS with nothing
+held open. The release commit differs from b174e63 only in documents and
+run records. The RTL of release 3.2 was frozen
+at commit 46ff13b, after commits 5e74332 and c4bb733, whose mends are
+findings G4 to G7 of the design review: the sweeper decides each entry
+from its own copy of the table's enable, system and set bits, written
+from the register bank's held command with every table write, both
+positions stand still while a register push or a pop has the queue port,
+and each position loads its entry's bits a cycle ahead. The bench's
+`sweep_full` run gains the sweep-rate and in-step phases F and G, and
+`collide` expects 67 cycles a sweep (commit cefbc14). No flow script,
+constraint or setting changed.
 
-Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 3.1 are signed off and are rebuilt
-from their commits, and the figures of the earlier ones stay in their
-release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
-`runs/release-2.0.rst`, `runs/release-2.1.rst`, `runs/release-3.0.rst`):
+Releases 1.0, 1.1, 2.0, 2.1, 3.0, 3.1 and 3.2 are signed off and are
+rebuilt from their commits, and the figures of the earlier ones stay in
+their release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
+`runs/release-2.0.rst`, `runs/release-2.1.rst`, `runs/release-3.0.rst`,
+`runs/release-3.1.rst`):
 
 | Release | Commit | Closing run | Rebuild in a clone of that commit |
 |---|---|---|---|
@@ -118,14 +121,15 @@ release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 | 2.1 | 1b97031 | W1, rebuilt as W2 | `make eco`, then `make handoff` |
 | 3.0 | 72c17a2 | X1, rebuilt as X2 | `make eco`, then `make handoff` |
 | 3.1 | 1601c3b | Y2 (after Y1), rebuilt as Y3 | `make eco`, then `make handoff` |
+| 3.2 | the commit that brings this README to release 3.2 | Z3 (after Z1 and Z2), rebuilt as Z4 | `make eco`, then `make handoff` |
 
 `make signoff` at the commit of an earlier release rebuilds and signs off
 that release. Its lock check then fails if the clone stands beside a lock
 of a later release, whose bench, vectors, power goal or locked levels are
 newer, and its record check fails against the rows of a later
 `runs/signoff.csv`; the release records hold the verdicts that the lock of
-their own time gave. A tag (`v1.0`, `v1.1`, `v2.0`, `v2.1`, `v3.0`, `v3.1`) is made
-on each release commit at hand-off; the repository itself holds no tag.
+their own time gave. A tag (`v1.0`, `v1.1`, `v2.0`, `v2.1`, `v3.0`, `v3.1`, `v3.2`) is
+made on each release commit at hand-off; the repository itself holds no tag.
 The scripts of release 1.1's ECO `eco1` left the tree with commit 521dbe3
 and run at commit aee8977. No metal-only change has been made yet: the
 locked limits of `srch_eco2` and `srch_sky130_eco2` stand in `signoff/` for
@@ -138,14 +142,14 @@ and registers that synthesis merged were removed so that sign-off can
 pair every register with the RTL (design review F2). Release 1.1 added 34
 flip-flops: the dispatcher's round flag and registered event, and the
 32-bit count. Releases 2.0 and 2.1 changed no RTL. Release 3.0 changed
-`srch_regs`, `srch_sched` and `srch_sched_sweeper` only, and release 3.1
+`srch_regs`, `srch_sched` and `srch_sched_sweeper` only, release 3.1
 `srch_sched` and `srch_sched_sweeper`, with the new module
-`srch_sched_sweep_position`.
+`srch_sched_sweep_position`, and release 3.2 those three modules.
 
 Three of sign-off's 30 mutants survive the bench, the same three as in
-releases 2.0 to 3.0, and none of them can change an output in functional
+releases 2.0 to 3.1, and none of them can change an output in functional
 mode, so no test written from the specification can catch them, and none
-was added for them. In run Y2's mutant check each of them passed every
+was added for them. In run Z3's mutant check each of them passed every
 run of the bench.
 
 | Mutant | Why no output changes |
@@ -158,7 +162,7 @@ The first two depend on `scan_en` and `test_mode` staying low, as the
 interface specification requires in `func`. Sign-off's own analysis of
 these mutants did not finish on the whole design, so it counts them as
 survivors. The proofs of `make mutant-proofs` were not run again on
-releases 3.0 and 3.1, whose changes do not touch the three modules.
+releases 3.0 to 3.2, whose changes do not touch the three modules.
 
 What was not checked: the kit's extra DRC rules (left out, as at a release
 of a design of over 10,000 cells, because they take over an hour on this
@@ -172,31 +176,37 @@ shows little. The chip's own router was not tried. No change has yet been
 made with the spares, so their use is tested only by the floorplan and
 scan checks' failing cases. The `sweep_full` run checks queue levels and
 the form of its own tasks' peaks, not their values, since the reference
-model holds no peaks for its tables.
+model holds no peaks for its tables. The bound of 66 cycles of waiting
+for an EV-DO sweep position out of step (specification, section Sweeper)
+is derived from the design and not tested, and no test writes the table
+in test mode or shifts the scan chains with the sweeper running.
 
-Known weaknesses of release 3.1: the worst setup path (+0.228 ns) runs
-inside the energy unit, from `drain_active` through the funnel's lane
-select into a group register, and the worst hold slack is 37 ps, at the
-input `st_1x_time[10]` into the 1x system-time register
-(`runs/y2_worst_paths.txt`). A sweep position whose system has no entry
-in the table still reads every entry, so it takes every second table read
-from the other position: with only 1x entries a sweep takes about 133
-cycles instead of 70, and the 1x queue first fills about 3,500 cycles
-after `SWEEP` is set. `SWEEPS` is exact while neither position is 2^47
-sweeps ahead of the other. The bench's quiet-wait in `workload` and
-`reset_fabric` can end before a report that is still being written (the
-workload then counts 26 reports where a stricter wait counts 27), which
-was left as it is so that the workload's activity for power and its
-signature do not change. The repair stage mends a tie net that the
-extractor leaves open by letting the island's tie cells trade places, a
-remedy for the one case seen (island 115). The Liberty models of release
-3.1 carry its own clock latency, and those of earlier releases must not be
-used with this netlist (integration notes, section Hand-off views).
+Known weaknesses of release 3.2: the worst setup path (+0.225 ns) runs
+inside the energy unit, from `drain_lane[1]` through the funnel's lane
+select into a group register, and the worst hold slack is 71 ps, at the
+input `st_1x_time[5]` into the 1x system-time register
+(`runs/z3_worst_paths.txt`). The queue port takes one push a cycle, and a
+1x push goes ahead of an EV-DO push, so once the two sweep positions are
+out of step after a wait on a full queue, an EV-DO sweep can take up to
+66 cycles longer while its pushes wait behind 1x pushes, until the
+positions are in step again. Scan shift and a table write in test mode
+change the sweeper's copy of the table bits and not the table, so
+software must write every entry again after a scan test. `SWEEPS` is
+exact while neither position is 2^47 sweeps ahead of the other. The
+bench's quiet-wait in `workload` and `reset_fabric` can end before a
+report that is still being written (the workload then counts 26 reports
+where a stricter wait counts 27), which was left as it is so that the
+workload's activity for power and its signature do not change. The repair
+stage mends a tie net that the extractor leaves open by letting the
+island's tie cells trade places, a remedy for the one case seen in
+release 3.1 (island 115). The Liberty models of release 3.2 carry its own
+clock latency, and those of earlier releases must not be used with this
+netlist (integration notes, section Hand-off views).
 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff`
-from the repair stage's final database (`make eco`), those of release 3.1
+from the repair stage's final database (`make eco`), those of release 3.2
 at its commit. The views of earlier releases are written by `make
 handoff` in a clone of their commits. The spare cells are in the
 GDS and the netlist, and no spare reaches a port, so the timing models
