@@ -19,10 +19,10 @@ system, the wait on a full queue and ``SWEEPS`` are those of release 3.1.
 Its ports, pins, outline and constraints are those of release 3.1, and it
 is the base for later metal-only changes. Its figures come from run Z3
 (``z1-z3-release-3.2-closing-run.rst``) and ``signoff run
-signoff/srch.toml --record`` on its final database. Release 3.2 is the
-commit that lands this record's first version. A tag (``v3.2``) is
-made on the release commit at hand-off; the repository itself holds no
-tag.
+signoff/srch.toml --record`` on its final database. Release 3.2 is
+commit 915bec0, which landed this record's first version; the next commit
+only names it. A tag (``v3.2``) is made on the release commit at hand-off;
+the repository itself holds no tag.
 
 Changes
 =======

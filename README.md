@@ -86,7 +86,7 @@ hypotheses at 1.2288 Mchip/s: release 3.0 (X1) 20.84 pJ, release 3.1 (Y2)
 
 ## Status
 
-Release 3.2 is the commit that brings this README to release 3.2, with run Z3 as its closing run
+Release 3.2 is commit 915bec0, with run Z3 as its closing run
 (`runs/release-3.2.rst`). Run Z4, `make signoff` in a clean clone of
 commit b174e63 beside the lock, gave SIGNOFF PASS on `srch` (30 passed,
 record 18 of 18), every function and logic check of `srch_sky130` passed
@@ -95,7 +95,7 @@ every figure and the final netlist equal to Z3's. Its shell did not keep
 the exit status, and its log holds no `make` error other than the one of
 a failing case inside a recipe that requires the failure. `signoff run
 signoff/srch.toml --release` on Z3's build gave SIGNOFF PASS with nothing
-held open. The release commit differs from b174e63 only in documents and
+held open. Commit 915bec0 differs from b174e63 only in documents and
 run records. The RTL of release 3.2 was frozen
 at commit 46ff13b, after commits 5e74332 and c4bb733, whose mends are
 findings G4 to G7 of the design review: the sweeper decides each entry
@@ -121,7 +121,7 @@ their release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 | 2.1 | 1b97031 | W1, rebuilt as W2 | `make eco`, then `make handoff` |
 | 3.0 | 72c17a2 | X1, rebuilt as X2 | `make eco`, then `make handoff` |
 | 3.1 | 1601c3b | Y2 (after Y1), rebuilt as Y3 | `make eco`, then `make handoff` |
-| 3.2 | the commit that brings this README to release 3.2 | Z3 (after Z1 and Z2), rebuilt as Z4 | `make eco`, then `make handoff` |
+| 3.2 | 915bec0 | Z3 (after Z1 and Z2), rebuilt as Z4 | `make eco`, then `make handoff` |
 
 `make signoff` at the commit of an earlier release rebuilds and signs off
 that release. Its lock check then fails if the clone stands beside a lock
