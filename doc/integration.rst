@@ -860,9 +860,10 @@ the same flow, hooks and spare-cell islands. Its ports, pins, outline,
 supplies and constraints are those of release 3.1, and it replaces release
 3.1 as the base for later changes in the metal layers alone. The sweeper
 decides each entry from its own copy of the table's enable, system and
-set bits, so a sweep takes 67 cycles whatever the other system's position
-does, and both positions stand still while a register push or a pop has
-the queue port (specification, section Sweeper). Software sees the queues
+set bits, so a sweep takes 67 cycles while the two positions are in step,
+and an EV-DO sweep at most 66 cycles more once a wait on a full queue has
+put them out of step. Both positions stand still while a register push or
+a pop has the queue port (specification, section Sweeper). Software sees the queues
 fed twice as fast as in release 3.1 with short tasks, and must write every
 table entry before it first sets ``SWEEP`` after power-up or a scan test.
 The figures here come from its closing run Z3
