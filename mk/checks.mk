@@ -5,7 +5,7 @@ sky130_netlist := $(BUILD_DIR)/srch_sky130/results/sky130hd/srch/base/1_2_yosys.
 
 .PHONY: ci model-test function early
 ci: model-test function place early check-floorplan check-floorplan-case check-netlists check-netlists-case \
-  check-map check-map-case
+  check-map check-map-case check-antenna-case
 
 model-test:
 	/usr/bin/python3 model/test_model.py
@@ -37,4 +37,5 @@ signoff-srch_sky130: synth-sky130
 
 .PHONY: own-checks
 own-checks: check-floorplan check-floorplan-final check-floorplan-case check-netlists check-netlists-case scan-shift scan-shift-case xcheck xcheck-case \
-  check-clocks check-clocks-case check-map check-map-case check-unit-table check-unit-table-case unit-table-case
+  check-clocks check-clocks-case check-map check-map-case check-unit-table check-unit-table-case unit-table-case \
+  check-antenna check-antenna-case

@@ -177,3 +177,27 @@ mutant-proofs:
 	$(call formal_proof,energy_context,lanes40)
 	$(call formal_case,dispatch_round,round_bit1,round_bit)
 	$(call formal_case,energy_context,same_edge,context_loaded)
+
+# antennas on the final GDS, with the metal and gates inside the SRAMs
+# The kit's antenna deck is run with a diode counted on a layer only once
+# the metal up to that layer joins it to the gate. It takes over half an
+# hour on the block.
+.PHONY: check-antenna check-antenna-case
+own_final_gds = $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/$(own_variant)/6_final.gds
+
+check-antenna: $(own_variant)
+	python3 scripts/check_antenna.py $(own_final_gds) srch $(own_checks)/check-antenna --threads $(NUM_CORES)
+
+# The check must fail on the gate without a diode and on the gate whose
+# diode only Metal3 joins, both at a Metal2 ratio of 302.3, and pass the
+# gate whose diode Metal1 joins.
+check-antenna-case:
+	mkdir -p $(own_checks)
+	klayout -b -r tests/cases/antenna_case.py -rd output=$(own_checks)/antenna_case.gds -rd top_name=antenna_case
+	python3 scripts/check_antenna.py $(own_checks)/antenna_case.gds antenna_case $(own_checks)/check-antenna-case \
+	  --threads 2 > $(own_checks)/check-antenna-case.log; \
+	status=$$?; cat $(own_checks)/check-antenna-case.log; \
+	if [ $$status -ne 1 ] || [ $$(grep -c '^FAIL: ' $(own_checks)/check-antenna-case.log) -ne 2 ] || \
+	  ! grep -q '^FAIL: gate at (0.935, 0.000) um in antenna_case: Ant.b_Metal2, ratio 302.3$$' $(own_checks)/check-antenna-case.log || \
+	  ! grep -q '^FAIL: gate at (40.935, 0.000) um in antenna_case: Ant.b_Metal2, ratio 302.3$$' $(own_checks)/check-antenna-case.log; then \
+	  echo "check_antenna did not flag exactly the two unprotected gates of its case"; exit 1; fi
