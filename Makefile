@@ -55,7 +55,8 @@ flow_constraints := $(addprefix flow/constraints/,srch_flow.sdc srch_func.sdc sr
 
 synth_hash := $(call digest,$(RTL_SG13G2) flow/srch/config.mk $(flow_constraints),$(platform_hash) $(NUM_CORES) $(SRCH_LANES))
 floorplan_hash := $(call digest,$(addprefix flow/scripts/,floorplan.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl scan_replace.tcl),$(synth_hash))
-place_hash := $(call digest,$(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl spares.tcl),$(floorplan_hash))
+place_hash := $(call digest,$(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl pre_detail_place.tcl spares.tcl \
+  macro_diodes.tcl),$(floorplan_hash))
 cts_hash := $(call digest,$(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl),$(place_hash))
 route_hash := $(call digest,flow/scripts/global_route.tcl,$(cts_hash))
 final_hash := $(call digest,,$(route_hash))
@@ -98,7 +99,7 @@ $(stamps)/srch-final.$(final_hash): $(stamps)/srch-route.$(route_hash)
 # netlist, SPEF and GDS the flow's report and stream steps write as for the
 # base run.
 
-eco_hash := $(call digest,$(addprefix flow/scripts/,eco.tcl eco_extract.tcl),$(final_hash))
+eco_hash := $(call digest,$(addprefix flow/scripts/,eco.tcl eco_extract.tcl macro_diodes.tcl),$(final_hash))
 eco_results := $(BUILD_DIR)/srch/results/ihp-sg13g2/srch/eco
 
 eco: $(stamps)/srch-eco.$(eco_hash)

@@ -833,6 +833,37 @@ flops are left out of the chain count, each by name. The floorplan check
 holds these rules, so that it serves the database of a metal-only change as
 well as the release that the change is made on.
 
+Antenna diodes at the SRAMs
+---------------------------
+
+From release 3.3 every SRAM input on a signal net, and every cell input on
+a net that an SRAM output drives, has an ``sg13g2_antennanp`` of its own
+net beside it. An SRAM's abstract gives only part of the wire inside the
+macro, so a net across its edge can break the antenna rule in the GDS
+while the router's check, which reads the abstract, passes it, and a
+repair after routing moves such a fault to other nets. A diode elsewhere on
+the net protects the gate on a layer only where the metal up to that layer
+joins the two, so the diode stands on the free sites nearest to the pin:
+for an SRAM pin, in the first row beyond the macro's halo, straight out
+from the pin, and for a cell input, beside its cell. Inputs on tie nets
+have their tie cell beside them instead.
+
+The placement stage places the diodes fixed, after repair and before
+detailed placement, which legalizes the logic around them. The SRAMs'
+clock pins get theirs after the tree, once each pin is on the net of its
+own buffer. After the tree's hold repair and again in the repair stage, a
+pin that a repair has put on a new net takes over a diode within 40 um
+that no pin of its old net needs, or gets a new one on the nearest free
+sites, unless a diode of its net already stands nearer than any free site.
+STA counts a diode as a load of its net and sign-off does not, so no
+repair buffers a net that is over the fanout limit of 8 only by its
+diodes. The diodes are named ``srch_diode_INDEX``.
+
+The rule is that of the kit's antenna deck, with the technology LEF's limit
+of 200 on the cumulative ratio of metal to gate area, measured on the final
+GDS with the SRAMs' own layout, where a diode counts on a layer only once
+the metal up to that layer joins it to the gate.
+
 Power grid
 ==========
 

@@ -8,6 +8,20 @@ foreach corner {slow fast typ} {
 read_db $::env(SRCH_ROUTED_DB)
 set block [ord::get_db_block]
 
+# The tree step kept the nets over the fanout limit only by their antenna
+# diodes from the repairs of global routing. They are free again here, and
+# the electrical repair below keeps the same nets from repair_design.
+source $::env(SRCH_SCRIPTS)/macro_diodes.tcl
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch]} continue
+  foreach iterm [$net getITerms] {
+    if {[string match srch_diode_* [[$iterm getInst] getName]]} {
+      $net setDoNotTouch 0
+      break
+    }
+  }
+}
+
 # extracted parasitics
 # OpenRCX rewrites the wires that it measures and leaves spacing faults in
 # them, so every extraction runs in a session of its own on a written
@@ -365,6 +379,9 @@ if {$setup < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 
+# antenna diodes at the SRAM pins that the repairs put on new nets
+srch_macro_diodes 1 1
+
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
@@ -378,6 +395,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+srch_macro_diodes_report
 
 # nets of new, removed, moved, resized or reconnected instances
 set touched [dict create]

@@ -177,3 +177,17 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# antenna diodes at the SRAMs' clock pins, which are on nets of their own
+# now, and at the pins that the hold repair put on new nets
+source $::env(SRCH_SCRIPTS)/macro_diodes.tcl
+srch_macro_diodes 1 1
+
+# Nets over the fanout limit only by their diodes are kept from the repairs
+# of global routing, which would split them with weak buffers and move
+# their pins away from their diodes. The repair stage frees them again.
+set diode_nets [srch_diode_fanout_nets]
+foreach net $diode_nets {
+  $net setDoNotTouch 1
+}
+puts "srch cts: [llength $diode_nets] nets over the fanout limit only by their diodes kept from repair"

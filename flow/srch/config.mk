@@ -66,9 +66,10 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(SRCH_SCRIPTS)/place_repair.tcl
-# Spare-cell islands go in after repair and before legalization, so that
-# detailed placement legalizes them with the logic and repair never sees them.
-export PRE_DETAIL_PLACE_TCL = $(SRCH_SCRIPTS)/spares.tcl
+# Spare-cell islands and the SRAMs' antenna diodes go in after repair and
+# before legalization, so that detailed placement legalizes the logic with
+# them and repair never sees them.
+export PRE_DETAIL_PLACE_TCL = $(SRCH_SCRIPTS)/pre_detail_place.tcl
 # The platform keeps every resize within one cell footprint, which left
 # the control fan-outs as chains of buf_1 about 1 ns a stage. Sizing is
 # freed here, ahead of the platform's own setting.
