@@ -503,3 +503,35 @@ core resets, comparing the copy with the table in every cycle.
      - None in the design. The interface specification requires every
        entry to be written after a scan test before ``SWEEP`` is set.
      - not tested, since the bench runs no scan test with the sweeper
+
+Release 3.3
+===========
+
+Release 3.2's GDS was measured with the kit's antenna deck, a diode
+counting on a layer only where the metal up to that layer joins it to the
+gate, with the SRAMs' own layout in place of their abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - In release 3.2's GDS the input of the hold buffer
+       ``u_array/u_buffer_do/u_sram_low/hold29264``, on the net that also
+       reaches ``B_ADDR[2]`` of the facing sample buffer, has a ratio of
+       224.9 on Metal2 against 200, and three SRAM input gates inside the
+       macros 201.7 to 210.0 on Metal3 and Metal4. The SRAMs' abstracts
+       give only part of their own wire, so the router's antenna check
+       passed these nets, and the kit's deck counts a diode that only a
+       higher metal joins.
+     - serious
+     - A diode on the free sites beside every SRAM input on a signal net
+       and beside every cell input that an SRAM drives, placed before
+       detailed placement and kept on the pin's net through the repairs
+       (specification, section Antenna diodes at the SRAMs).
+     - ``make check-antenna`` on the final GDS, with its failing case

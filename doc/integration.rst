@@ -908,6 +908,65 @@ figures of the Liberty models move with the registers' clock arrival, so
 the chip must take release 3.2's models and parasitics with its netlist,
 never those of an earlier release.
 
+Release 3.3: antenna diodes at the SRAMs
+========================================
+
+Release 3.3 lays release 3.2's RTL out anew with an ``sg13g2_antennanp``
+beside every SRAM input and beside every gate that an SRAM drives
+(specification, section Antenna diodes at the SRAMs). Its ports, pins,
+outline, supplies, constraints and function are those of release 3.2, and
+it replaces release 3.2 as the base for later changes in the metal layers
+alone. Release 3.2's GDS, rebuilt as run A1, broke the kit's antenna rule
+on six inputs when measured with the SRAMs' own layout, up to 224.9 on
+Metal2 against 200, although its sign-off passed; release 3.3's GDS has no
+gate over the rule by that measure. The chip's own antenna check of the
+block's GDS should therefore read the SRAMs' layout, not their abstracts.
+The block's input ports have no diode of their own, and the abstract
+``srch.lef`` gives no antenna data for its pins (section Hand-off views),
+so the chip's router must protect the nets it brings to the block's
+inputs. The figures here come from the closing run A3
+(``runs/a1-a3-release-3.3-closing-run.rst``), that run's sign-off and
+``make check-clocks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off and ``make check-clocks``)
+     - Release 3.2 (Z3)
+     - Release 3.3 (A3)
+   * - Power at the workload, typical, ``func``
+     - 55.77 mW
+     - 55.84 mW
+   * - Setup, ``func``, slow
+     - +0.225 ns
+     - +0.440 ns
+   * - Hold, ``func``, fast
+     - +0.071 ns
+     - +0.034 ns
+   * - Mean clock arrival at the registers, slow
+     - 2.231 ns
+     - 2.226 ns
+   * - Port register skew, slow
+     - 0.391 ns
+     - 0.220 ns
+   * - Clock-pin slew at typical
+     - 94.2 ps
+     - 101.6 ps
+   * - SRAM clocks ahead of the registers' mean, slow
+     - 1.256 to 1.479 ns
+     - 1.234 to 1.493 ns
+   * - Static IR drop
+     - 0.427%
+     - 0.400%
+
+The worst hold path at fast runs from the input ``dec_in_valid`` into
+``u_passthru/stage_valid``, and the largest port register deviation is at
+``u_array/u_systime_1x/write_data[5]``. The netlist holds the 858 diodes
+as ``srch_diode_INDEX`` instances, each on the net of the pin beside it.
+The clock-to-output and setup figures of the Liberty models move with the
+registers' clock arrival, so the chip must take release 3.3's models and
+parasitics with its netlist, never those of an earlier release.
+
 Hand-off views
 ==============
 
@@ -915,12 +974,12 @@ Hand-off views
 final database of the repair stage (``make eco``). The views are written
 into a folder that ends in ``.partial``, which takes the final name only
 once every view is complete and has passed the script's own checks. The
-views of releases 1.0 to 3.1 are written by ``make handoff`` in a checkout
+views of releases 1.0 to 3.2 are written by ``make handoff`` in a checkout
 of their commits (README, section Status), where release 1.1 writes them
 from the database of its ECO. Every later release keeps release 1.0's
 ports, pins, outline and constraints, so the sets of views differ only
-inside the block. The sections on releases 1.1 to 3.2 above give what each
-changed, and the views of releases 2.1 to 3.2 also hold the spare cells.
+inside the block. The sections on releases 1.1 to 3.3 above give what each
+changed, and the views of releases 2.1 to 3.3 also hold the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -974,20 +1033,20 @@ changed, and the views of releases 2.1 to 3.2 also hold the spare cells.
      - as the func models, and constraints at the functional inputs
 
 The figures in this section come from ``make handoff`` on the final
-database of release 3.2's closing run Z3, from that run's sign-off
+database of release 3.3's closing run A3, from that run's sign-off
 (``signoff run signoff/srch.toml --record``, SIGNOFF PASS) and from the
 own checks on the same database. Where a subsection gives a figure or a
 study taken on an older database (release 3.0's run X1, or earlier), it
-names that run, and the figure was not taken again on Z3. On Z3 the
+names that run, and the figure was not taken again on A3. On A3 the
 abstract check found the 427 signal pins clear, the netlist and
 parasitics equalled sign-off's (largest relative difference 5.0e-06), and
-the 138 model figures were at most 0.03 ps optimistic and up to 0.079 ns
+the 138 model figures were at most 0.03 ps optimistic and up to 0.074 ns
 pessimistic against flat timing.
 
 Abstract
 --------
 
-In run Z3's abstract the signal pins are 0.20 um wide and 0.72 um deep at
+In run A3's abstract the signal pins are 0.20 um wide and 0.72 um deep at
 the die edge, on Metal3 on the west and east sides and on Metal4 on the
 south and north sides, at a pitch of at least 1.26 um (Metal3) and 1.44 um
 (Metal4). Metal1 to Metal5 are obstructed over the whole block except for
@@ -1006,21 +1065,21 @@ straps are the ``VDD`` and ``VSS`` pins.
 obstruction comes closer than the layer's minimum spacing to a signal pin
 or to the strip between the pin and the nearest die edge, or when any
 metal of the layout on an obstructed or pin layer is left open without
-belonging to a pin. On run Z3 it reported::
+belonging to a pin. On run A3 it reported::
 
   check_lef: 278 signal pins on Metal3 clear by 0.21 um, 149 signal pins on
   Metal4 clear by 0.21 um, no other metal of Metal1, Metal2, Metal3, Metal4,
   Metal5, TopMetal1 exposed
 
 ``make check-lef-case`` puts the pins back under whole-layer obstructions,
-as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run Z3
+as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run A3
 the check failed on all 427 signal pins, for example::
 
   FAIL: dec_in_data[0]: the Metal3 obstruction comes within 0.21 um of the pin
   or its access from the west edge, at (0,650.27;0.93,650.89)
 
 Pin access was tried once, during release 1.0 with that release's
-abstract, and not on Z3. In a trial chip of six nets, OpenROAD's detailed
+abstract, and not on A3. In a trial chip of six nets, OpenROAD's detailed
 router connected pins on all four sides without a violation through either
 abstract, because it reaches a pin under an obstruction as well, so it
 cannot tell the two apart. Pin access by the chip's own router was not

@@ -857,7 +857,10 @@ that no pin of its old net needs, or gets a new one on the nearest free
 sites, unless a diode of its net already stands nearer than any free site.
 STA counts a diode as a load of its net and sign-off does not, so no
 repair buffers a net that is over the fanout limit of 8 only by its
-diodes. The diodes are named ``srch_diode_INDEX``.
+diodes. The diodes are named ``srch_diode_INDEX``. In release 3.3's
+closing run A3 the layout holds 858 of them, each at most 52.4 um from its
+pin's place, where an SRAM pin's own diode stands at least the 20 um halo
+away.
 
 The rule is that of the kit's antenna deck, with the technology LEF's limit
 of 200 on the cumulative ratio of metal to gate area, measured on the final
@@ -919,5 +922,8 @@ G7): the sweeper decides each entry from its own copy of the table's
 enable, system and set bits, so neither position waits for the table port,
 and both positions stand still while the queue port is taken. It is laid out
 anew with the same flow and islands and replaces release 3.1 as that base.
+Release 3.3 changes no RTL: it lays release 3.2's RTL out anew with the
+antenna diodes at the SRAMs (section Antenna diodes at the SRAMs; design
+review, finding H1) and replaces release 3.2 as that base.
 A later RTL change needs a reason from a report, a review or a failing
 test.

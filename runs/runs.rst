@@ -3,10 +3,10 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the sign-off figures of run Z3 (rows ``srch``,
-release 3.2), written by ``signoff run --record``; those of runs B10
+``signoff.csv`` holds the sign-off figures of run A3 (rows ``srch``,
+release 3.3), written by ``signoff run --record``; those of runs B10
 (release 1.0), U10 (release 1.1), V6 (release 2.0), W1 (release 2.1), X1
-(release 3.0) and Y2 (release 3.1) are in their release records and in the
+(release 3.0), Y2 (release 3.1) and Z3 (release 3.2) are in their release records and in the
 file at their release commits. Later runs are compared with it. Timing is the
 func mode at the slow corner for setup and the fast corner for hold, with
 5% derates and the uncertainties. Placement figures use placement
@@ -411,3 +411,30 @@ parasitics and ideal clocks.
      - 0 (sign-off)
      - figures equal to Z3
      - release-3.2.rst
+   * - A1
+     - release 3.2 (commit af3d457) rebuilt with ``make eco``; own antenna check on its GDS: 12 gates of 6 inputs over the rule, up to 224.9 on Metal2 (``u_array/u_buffer_do/u_sram_low/hold29264/A``)
+     - not taken (not signed off)
+     - not taken
+     - not taken
+     - 0 (global route)
+     - 0 (flow)
+     - not taken
+     - a1-a3-release-3.3-closing-run.rst
+   * - A2
+     - diodes at the SRAMs without the fanout guard of global routing; 30 nets split by fanout repair; antenna check: 1 input at 202.3 on Metal3 (port net ``dec_in_data[88]``); 15 slew violations at slow left by the repair stage
+     - +0.396 (repair stage, slow)
+     - not taken
+     - +0.038 (repair stage, fast)
+     - 0 (global route)
+     - 0 (flow)
+     - not taken
+     - a1-a3-release-3.3-closing-run.rst
+   * - A3
+     - the flow of commit 783ecee (858 diodes at the SRAMs), sign-off with ``--record``: SIGNOFF PASS, 55.84 mW; antenna check: no gate over the rule; own checks passed; closing run of release 3.3
+     - +0.440 (func, slow, sign-off)
+     - 0
+     - +0.034 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 1,150,060 (sign-off)
+     - a1-a3-release-3.3-closing-run.rst
