@@ -98,8 +98,13 @@ proc srch_diodes::pins {master with_clocks} {
       }
     }
   }
+  # in the order found, each pin once, so that runs repeat
+  set seen [dict create]
   set found {}
-  foreach iterm [lsort -unique $pins] {
+  foreach iterm $pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
     lappend found [list $iterm [target $iterm $master]]
   }
   return $found
@@ -154,7 +159,7 @@ proc srch_diodes::free_place {taken master point} {
   set span [expr {([$master getWidth] + $site_width - 1) / $site_width}]
   set limit [ord::microns_to_dbu $search_um]
   set best ""
-  foreach row_y [array names rows] {
+  foreach row_y [lsort -integer [array names rows]] {
     set dy [expr {abs($row_y - $y)}]
     if {$dy > $limit || ($best ne "" && $dy >= [lindex $best 0])} continue
     foreach segment $rows($row_y) {
