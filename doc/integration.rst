@@ -918,14 +918,17 @@ outline, supplies, constraints and function are those of release 3.2, and
 it replaces release 3.2 as the base for later changes in the metal layers
 alone. Release 3.2's GDS, rebuilt as run A1, broke the kit's antenna rule
 on six inputs when measured with the SRAMs' own layout, up to 224.9 on
-Metal2 against 200, although its sign-off passed; release 3.3's GDS has no
-gate over the rule by that measure. The chip's own antenna check of the
+Metal2 against 200, although its sign-off passed. In release 3.3's GDS
+every SRAM net is under the limit by that measure, and one input port net
+is over it: ``dec_in_data[88]``, at 204.6 on Metal3 at the input of the
+hold buffer ``hold29376``. The chip's own antenna check of the
 block's GDS should therefore read the SRAMs' layout, not their abstracts.
 The block's input ports have no diode of their own, and the abstract
 ``srch.lef`` gives no antenna data for its pins (section Hand-off views),
 so the chip's router must protect the nets it brings to the block's
-inputs. The figures here come from the closing run A3
-(``runs/a1-a3-release-3.3-closing-run.rst``), that run's sign-off and
+inputs, ``dec_in_data[88]`` first: its driver's diffusion must join it
+no higher than Metal3. The figures here come from the closing run A5
+(``runs/a1-a6-release-3.3-closing-run.rst``), that run's sign-off and
 ``make check-clocks``.
 
 .. list-table::
@@ -933,35 +936,37 @@ inputs. The figures here come from the closing run A3
 
    * - Figure (sign-off and ``make check-clocks``)
      - Release 3.2 (Z3)
-     - Release 3.3 (A3)
+     - Release 3.3 (A5)
    * - Power at the workload, typical, ``func``
      - 55.77 mW
-     - 55.84 mW
+     - 55.94 mW
    * - Setup, ``func``, slow
      - +0.225 ns
-     - +0.440 ns
+     - +0.212 ns
    * - Hold, ``func``, fast
      - +0.071 ns
-     - +0.034 ns
+     - +0.063 ns
    * - Mean clock arrival at the registers, slow
      - 2.231 ns
-     - 2.226 ns
+     - 2.270 ns
    * - Port register skew, slow
      - 0.391 ns
-     - 0.220 ns
+     - 0.258 ns
    * - Clock-pin slew at typical
      - 94.2 ps
-     - 101.6 ps
+     - 75.0 ps
    * - SRAM clocks ahead of the registers' mean, slow
      - 1.256 to 1.479 ns
-     - 1.234 to 1.493 ns
+     - 1.260 to 1.523 ns
    * - Static IR drop
      - 0.427%
-     - 0.400%
+     - 0.420%
 
-The worst hold path at fast runs from the input ``dec_in_valid`` into
-``u_passthru/stage_valid``, and the largest port register deviation is at
-``u_array/u_systime_1x/write_data[5]``. The netlist holds the 858 diodes
+The worst hold path at fast runs from the capture register
+``u_array/u_buffer_do/u_sram_high/u_capture/data[3]`` into a scan input
+of the facing capture register, and
+the largest port register deviation is at
+``u_array/u_systime_1x/write_data[7]``. The netlist holds the 861 diodes
 as ``srch_diode_INDEX`` instances, each on the net of the pin beside it.
 The clock-to-output and setup figures of the Liberty models move with the
 registers' clock arrival, so the chip must take release 3.3's models and
@@ -1033,20 +1038,20 @@ changed, and the views of releases 2.1 to 3.3 also hold the spare cells.
      - as the func models, and constraints at the functional inputs
 
 The figures in this section come from ``make handoff`` on the final
-database of release 3.3's closing run A3, from that run's sign-off
+database of release 3.3's closing run A5, from that run's sign-off
 (``signoff run signoff/srch.toml --record``, SIGNOFF PASS) and from the
 own checks on the same database. Where a subsection gives a figure or a
 study taken on an older database (release 3.0's run X1, or earlier), it
-names that run, and the figure was not taken again on A3. On A3 the
+names that run, and the figure was not taken again on A5. On A5 the
 abstract check found the 427 signal pins clear, the netlist and
 parasitics equalled sign-off's (largest relative difference 5.0e-06), and
-the 138 model figures were at most 0.03 ps optimistic and up to 0.074 ns
+the 138 model figures were at most 0.03 ps optimistic and up to 0.072 ns
 pessimistic against flat timing.
 
 Abstract
 --------
 
-In run A3's abstract the signal pins are 0.20 um wide and 0.72 um deep at
+In run A5's abstract the signal pins are 0.20 um wide and 0.72 um deep at
 the die edge, on Metal3 on the west and east sides and on Metal4 on the
 south and north sides, at a pitch of at least 1.26 um (Metal3) and 1.44 um
 (Metal4). Metal1 to Metal5 are obstructed over the whole block except for
@@ -1065,21 +1070,21 @@ straps are the ``VDD`` and ``VSS`` pins.
 obstruction comes closer than the layer's minimum spacing to a signal pin
 or to the strip between the pin and the nearest die edge, or when any
 metal of the layout on an obstructed or pin layer is left open without
-belonging to a pin. On run A3 it reported::
+belonging to a pin. On run A5 it reported::
 
   check_lef: 278 signal pins on Metal3 clear by 0.21 um, 149 signal pins on
   Metal4 clear by 0.21 um, no other metal of Metal1, Metal2, Metal3, Metal4,
   Metal5, TopMetal1 exposed
 
 ``make check-lef-case`` puts the pins back under whole-layer obstructions,
-as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run A3
+as ``write_abstract_lef -bloat_occupied_layers`` writes them. On run A5
 the check failed on all 427 signal pins, for example::
 
   FAIL: dec_in_data[0]: the Metal3 obstruction comes within 0.21 um of the pin
   or its access from the west edge, at (0,650.27;0.93,650.89)
 
 Pin access was tried once, during release 1.0 with that release's
-abstract, and not on A3. In a trial chip of six nets, OpenROAD's detailed
+abstract, and not on A5. In a trial chip of six nets, OpenROAD's detailed
 router connected pins on all four sides without a violation through either
 abstract, because it reaches a pin under an obstruction as well, so it
 cannot tell the two apart. Pin access by the chip's own router was not

@@ -858,7 +858,7 @@ sites, unless a diode of its net already stands nearer than any free site.
 STA counts a diode as a load of its net and sign-off does not, so no
 repair buffers a net that is over the fanout limit of 8 only by its
 diodes. The diodes are named ``srch_diode_INDEX``. In release 3.3's
-closing run A3 the layout holds 858 of them, each at most 52.4 um from its
+closing run A5 the layout holds 861 of them, each at most 44.8 um from its
 pin's place, where an SRAM pin's own diode stands at least the 20 um halo
 away.
 

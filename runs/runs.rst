@@ -3,7 +3,7 @@ Runs
 ====
 
 Each run that decided something has a record in this folder.
-``signoff.csv`` holds the sign-off figures of run A3 (rows ``srch``,
+``signoff.csv`` holds the sign-off figures of run A5 (rows ``srch``,
 release 3.3), written by ``signoff run --record``; those of runs B10
 (release 1.0), U10 (release 1.1), V6 (release 2.0), W1 (release 2.1), X1
 (release 3.0), Y2 (release 3.1) and Z3 (release 3.2) are in their release records and in the
@@ -419,7 +419,7 @@ parasitics and ideal clocks.
      - 0 (global route)
      - 0 (flow)
      - not taken
-     - a1-a3-release-3.3-closing-run.rst
+     - a1-a6-release-3.3-closing-run.rst
    * - A2
      - diodes at the SRAMs without the fanout guard of global routing; 30 nets split by fanout repair; antenna check: 1 input at 202.3 on Metal3 (port net ``dec_in_data[88]``); 15 slew violations at slow left by the repair stage
      - +0.396 (repair stage, slow)
@@ -428,13 +428,40 @@ parasitics and ideal clocks.
      - 0 (global route)
      - 0 (flow)
      - not taken
-     - a1-a3-release-3.3-closing-run.rst
+     - a1-a6-release-3.3-closing-run.rst
    * - A3
-     - the flow of commit 783ecee (858 diodes at the SRAMs), sign-off with ``--record``: SIGNOFF PASS, 55.84 mW; antenna check: no gate over the rule; own checks passed; closing run of release 3.3
+     - the flow of commit 783ecee (858 diodes at the SRAMs), sign-off with ``--record``: SIGNOFF PASS, 55.84 mW; antenna check: no gate over the rule; own checks passed; not repeatable, since the diodes' order followed memory addresses (A4)
      - +0.440 (func, slow, sign-off)
      - 0
      - +0.034 (fast, sign-off)
      - 0 (global route)
      - 0 (sign-off)
      - 1,150,060 (sign-off)
-     - a1-a3-release-3.3-closing-run.rst
+     - a1-a6-release-3.3-closing-run.rst
+   * - A4
+     - ``make signoff`` in a clean clone of commit 245dc4f (A3's flow inputs): placed differently from A3 from the diodes on; stopped during its sign-off
+     - +0.492 (repair stage, slow)
+     - not taken
+     - +0.066 (repair stage, fast)
+     - 0 (global route)
+     - 0 (flow)
+     - not taken
+     - a1-a6-release-3.3-closing-run.rst
+   * - A5
+     - the flow of commit 2323c86 (861 diodes at the SRAMs, in a fixed order), sign-off with ``--record``: SIGNOFF PASS, 55.94 mW, ``--release`` 30 passed; antenna check: one miss, the port net ``dec_in_data[88]`` at 204.6 on Metal3; other own checks passed; closing run of release 3.3
+     - +0.212 (func, slow, sign-off)
+     - 0
+     - +0.063 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 1,149,760 (sign-off)
+     - a1-a6-release-3.3-closing-run.rst
+   * - A6
+     - ``make eco`` in a second clean clone of commit 2323c86: final netlist and DEF equal to A5's, byte for byte
+     - +0.212 (repair stage, slow)
+     - not taken
+     - +0.063 (repair stage, fast)
+     - 0 (global route)
+     - 0 (flow)
+     - not taken
+     - a1-a6-release-3.3-closing-run.rst

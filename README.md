@@ -22,96 +22,105 @@ at the rate that its set gives. Release 3.2 mends release 3.1's sweep
 time: the sweeper decides each entry from its own copy of the table's
 enable, system and set bits instead of sharing the table's port between
 the two positions, so a sweep takes 67 cycles where it took about 134. It
-is laid out anew with the same islands and is the base for later
-metal-only changes (specification, sections Sweeper, Spare-cell islands,
-and Releases and RTL freeze).
+is laid out anew with the same islands. Release 3.3 lays release 3.2's
+RTL out anew with an antenna diode beside every SRAM input and beside every
+gate that an SRAM drives, since the SRAMs' abstracts had hidden antenna
+faults from the router's own check, and is the base for later metal-only
+changes (specification, sections Sweeper, Spare-cell islands, Antenna
+diodes at the SRAMs, and Releases and RTL freeze).
 
-<img src="runs/z3_routed.png" alt="routed layout of release 3.2 (run Z3), each unit in its own colour and the spare-cell islands in blue" width="480">
+<img src="runs/a5_routed.png" alt="routed layout of release 3.3 (run A5), each unit in its own colour, the spare-cell islands in blue and the antenna diodes in grey along the SRAMs" width="480">
 
 ## Targets and results
 
-### Release 3.2
+### Release 3.3
 
-Every figure comes from run Z3 (`runs/z1-z3-release-3.2-closing-run.rst`):
-the flow in the checkout at its pinned 8 threads from the RTL of commit
-46ff13b, and `signoff run signoff/srch.toml --record` on its final
-database, unless another run is named. Run Z4 repeated it with `make
-signoff` in a clean clone (`runs/release-3.2.rst`). The figures of earlier
-releases are in their release records (`runs/release-3.1.rst`, run Y2, and
-earlier).
+Every figure comes from run A5 (`runs/a1-a6-release-3.3-closing-run.rst`):
+the flow in a clone of commit 2323c86 at its pinned 8 threads, `signoff
+run signoff/srch.toml --record` on its final database and the project's
+own checks on its build, unless another run is named. Run A6, `make eco`
+in a second clean clone of that commit, wrote the same final netlist and
+DEF. The figures
+of earlier releases are in their release records (`runs/release-3.2.rst`,
+run Z3, and earlier).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power at the sustained workload, typical, `func` | at most 62.0 mW | 55.77 mW (release 3.1, Y2: 56.23) | Z3 |
-| Core clock, setup at slow with OCV | 117.96 MHz (8.477 ns), WNS >= 0 | +0.225 ns (func, slow); every mode and corner passes | Z3 |
-| Hold at fast | >= 0 | +0.071 ns (func, fast), +0.086 ns (shift, fast) | Z3 |
-| Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | Z3 |
-| Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | Z3 |
-| Port register skew | within 0.5 ns of the mean (with macros) | 0.391 ns (func, slow) | Z3 |
-| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.256 to 1.479 ns at all nine SRAMs, mean arrival 2.231 ns | Z3, `make check-clocks` |
-| Clock-pin slew | at most 150 ps at typical | 94.2 ps | Z3 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no violation | Z3 |
-| Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, Z3 |
-| Function, cycle by cycle | the bench's 12 runs and their trace signatures, on the RTL and both netlists | bench and gate-level checks pass on the SG13G2 netlist; `srch_sky130` passes its function and logic checks on the same RTL | Z3 |
+| Power at the sustained workload, typical, `func` | at most 62.0 mW | 55.94 mW (release 3.2, Z3: 55.77) | A5 |
+| Core clock, setup at slow with OCV | 117.96 MHz (8.477 ns), WNS >= 0 | +0.212 ns (func, slow); every mode and corner passes | A5 |
+| Hold at fast | >= 0 | +0.063 ns (func, fast), +0.063 ns (shift, fast) | A5 |
+| Fabric clock | 50 MHz, asynchronous | crossings listed and passed, slack met | A5 |
+| Port budgets from the mean clock arrival | west 3.8 / 3.4, east 3.4 / 3.8, south 4.2, north 11 / 10 ns | met at every port, `hresetn` included | A5 |
+| Port register skew | within 0.5 ns of the mean (with macros) | 0.258 ns (func, slow) | A5 |
+| SRAM clocks ahead of the registers' mean | 0.75 to 1.6 ns at slow | 1.260 to 1.523 ns at all nine SRAMs, mean arrival 2.270 ns | A5, `make check-clocks` |
+| Clock-pin slew | at most 150 ps at typical | 75.0 ps | A5 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no violation | A5 |
+| Antennas | the kit's antenna rules; cumulative metal ratio at most 200 | sign-off's check passes; on the final GDS with the SRAMs' own layout, every SRAM net under the limit; one miss, the input port net `dec_in_data[88]` at 204.6 on Metal3 (release 3.2, A1: 6 inputs, up to 224.9 on Metal2) | A5, `make check-antenna` |
+| Antenna diodes at the SRAMs | a diode beside every SRAM input and every gate that an SRAM drives | 861 diodes for 896 pins, the farthest 44.8 um from its pin's place | A5 |
+| Sustained search rate | at least 0.95 of 96 x `LANES` | 0.9992 (2,302.2 of 2,304) | bench workload, A5 |
+| Function, cycle by cycle | the bench's 12 runs and their trace signatures, on the RTL and both netlists | bench and gate-level checks pass on the SG13G2 netlist; `srch_sky130` passes its function and logic checks on the same RTL | A5 |
 | Sweep time | a sweep without contention no longer than release 3.0's 70 cycles | 67 cycles; one 1x entry of 100-cycle tasks: 67.5 cycles a sweep, array busy 100%, a full 1x queue stays at 128 | bench `sweep_full` |
 | Sweeper with a queue full | each entry searched at its set's rate; no queue empty while the other is full | six active 1x entries behind a full queue: 20 of 120 reports each at 24, 32 and 40 lanes; neighbor turns and EV-DO candidates in the modelled order | bench `sweep_full` |
-| Outline, ports and pins | the outline frozen at RTL freeze; ports and pins unchanged from release 1.1 | 2,297.76 x 1,447.74 um, 427 signal pins, floorplan check passes; 53.56% starting utilization in that outline | Z3 |
-| Spare-cell islands | grid of about 130 um, pin channels at most 130 um apart, 18 cells an island | 210 islands, 3,780 cells; farthest logic cell 91.4 um (placed) and 91.3 um (final) from an island; all spares unused | Z3, `make check-floorplan-final` |
-| Static IR drop | within 3% per rail | 0.427% (5.1 mV) | Z3 |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.75% and 99.06%; 27 of 30 and 20 of 20 | Z3 |
-| Equivalence and comparison with the RTL | proved | equiv and rtl pass | Z3 |
-| DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | Z3 |
-| Scan | 8 chains on clk_core within 10%, 1 on hclk | chain 0 of 1,047 flops, chains 1 to 7 of 1,052, one of 88, the 420 unused spare flops left out by name; shift simulation 0 of 256 bits wrong on every chain | Z3 |
-| Cells | no limit (plan: about 52,000) | 56,521 synthesized (56,512 by sign-off); cell area 1,146,040 um2, 64.1% of the core with the macros | Z3 |
+| Outline, ports and pins | the outline frozen at RTL freeze; ports and pins unchanged from release 1.1 | 2,297.76 x 1,447.74 um, 427 signal pins, floorplan check passes; 53.56% starting utilization in that outline | A5 |
+| Spare-cell islands | grid of about 130 um, pin channels at most 130 um apart, 18 cells an island | 210 islands, 3,780 cells; farthest logic cell 91.1 um (placed) and 91.1 um (final) from an island; all spares unused | A5, `make check-floorplan-final` |
+| Static IR drop | within 3% per rail | 0.420% (5.0 mV) | A5 |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.75% and 99.06%; 27 of 30 and 20 of 20 | A5 |
+| Equivalence and comparison with the RTL | proved | equiv and rtl pass | A5 |
+| DRC and LVS | clean, no waiver | DRC clean without the kit's extra rules; LVS clean with the SRAMs as black boxes | A5 |
+| Scan | 8 chains on clk_core within 10%, 1 on hclk | chain 0 of 1,047 flops, chains 1 to 7 of 1,052, one of 88, the 420 unused spare flops left out by name; shift simulation 0 of 256 bits wrong on every chain | A5 |
+| Cells | no limit (plan: about 52,000) | 56,521 synthesized (56,512 by sign-off); cell area 1,149,760 um2, 64.2% of the core with the macros | A5 |
 
 Power at the sustained workload, typical corner, `func` mode, from
 sign-off's power report:
 
-| Group | X1, release 3.0 (mW) | Y2, release 3.1 (mW) | Z3, release 3.2 (mW) |
+| Group | Y2, release 3.1 (mW) | Z3, release 3.2 (mW) | A5, release 3.3 (mW) |
 |---|---|---|---|
-| Clock network | 14.38 | 14.85 | 14.77 |
-| Sequential | 27.06 | 27.72 | 27.74 |
-| Combinational | 9.06 | 8.94 | 8.64 |
-| Macros | 8.45 | 4.71 | 4.63 |
-| Total | 58.96 | 56.23 | 55.77 |
-| Internal, switching, leakage | 44.17, 14.77, 0.02 | 40.98, 15.23, 0.02 | 40.75, 15.01, 0.02 |
+| Clock network | 14.85 | 14.77 | 14.88 |
+| Sequential | 27.72 | 27.74 | 27.75 |
+| Combinational | 8.94 | 8.64 | 8.69 |
+| Macros | 4.71 | 4.63 | 4.63 |
+| Total | 56.23 | 55.77 | 55.94 |
+| Internal, switching, leakage | 40.98, 15.23, 0.02 | 40.75, 15.01, 0.02 | 40.77, 15.15, 0.02 |
 
-The pilot-set table macro (`u_sched/u_table`) draws 0.03 mW (release 3.0:
-3.83 mW, release 3.1: 0.11 mW), because the sweeper no longer reads it and
-the dispatcher reads it once a task. The sweeper's own cells draw 0.67 mW,
-and the flip-flops of its copy of the table bits are clocked only at table
-writes. Energy per hypothesis-chip of the workload, the power over 2,302.2
-hypotheses at 1.2288 Mchip/s: release 3.0 (X1) 20.84 pJ, release 3.1 (Y2)
-19.88 pJ, release 3.2 (Z3) 19.71 pJ.
+The diodes add capacitance to the SRAMs' nets and no logic. Energy per
+hypothesis-chip of the workload, the power over 2,302.2 hypotheses at
+1.2288 Mchip/s: release 3.1 (Y2) 19.88 pJ, release 3.2 (Z3) 19.71 pJ,
+release 3.3 (A5) 19.78 pJ.
 
 ## Status
 
-Release 3.2 is commit 915bec0, with run Z3 as its closing run
-(`runs/release-3.2.rst`). Run Z4, `make signoff` in a clean clone of
-commit b174e63 beside the lock, gave SIGNOFF PASS on `srch` (30 passed,
-record 18 of 18), every function and logic check of `srch_sky130` passed
-(PARTIAL, 11 passed, layout not run), and every own check passed, with
-every figure and the final netlist equal to Z3's. Its shell did not keep
-the exit status, and its log holds no `make` error other than the one of
-a failing case inside a recipe that requires the failure. `signoff run
-signoff/srch.toml --release` on Z3's build gave SIGNOFF PASS with nothing
-held open. Commit 915bec0 differs from b174e63 only in documents and
-run records. The RTL of release 3.2 was frozen
-at commit 46ff13b, after commits 5e74332 and c4bb733, whose mends are
-findings G4 to G7 of the design review: the sweeper decides each entry
-from its own copy of the table's enable, system and set bits, written
-from the register bank's held command with every table write, both
-positions stand still while a register push or a pop has the queue port,
-and each position loads its entry's bits a cycle ahead. The bench's
-`sweep_full` run gains the sweep-rate and in-step phases F and G, and
-`collide` expects 67 cycles a sweep (commit cefbc14). No flow script,
-constraint or setting changed.
+Release 3.3 is the commit that brings this README to it, with run A5 as
+its closing run (`runs/release-3.3.rst`). A5 gave SIGNOFF PASS (29
+passed), and `signoff run signoff/srch.toml --release` on its build SIGNOFF
+PASS with 30 passed and the record 18 of 18; every own check passed but
+`make check-antenna`, which fails on one miss, the input port net
+`dec_in_data[88]` at 204.6 on Metal3 against 200 (below). Run A6, `make
+eco` in a second clean clone of commit 2323c86, wrote the same final
+netlist and DEF as A5. No clean `make signoff` of release 3.3 was run.
+Commit 2323c86 holds every flow input of release 3.3; the later commits
+change only documents and run records, `signoff.csv` among them. Release 3.3 changes no RTL: it lays release 3.2's RTL out anew
+with an antenna diode beside every SRAM input and every gate that an SRAM
+drives (design review, finding H1). Release 3.2's GDS, rebuilt as run A1,
+had 6 inputs over the antenna rule when measured with the SRAMs' own
+layout, among them the hold buffer `u_array/u_buffer_do/u_sram_low/hold29264`
+at 224.9 on Metal2, which sign-off's check, reading the SRAMs' abstracts,
+passed. The flow change is commit 783ecee, with the fixed order of the
+diodes' pins in commit 2323c86, and `make check-antenna` (commit bd3232b)
+measures the final GDS. Run A3, of commit 783ecee, was signed off, but a
+clean rebuild (A4) placed differently, since the diodes were taken in the
+order of their memory addresses. The RTL of releases 3.2 and 3.3
+was frozen at commit 46ff13b, after commits 5e74332 and c4bb733, whose
+mends are findings G4 to G7 of the design review: the sweeper decides each
+entry from its own copy of the table's enable, system and set bits,
+written from the register bank's held command with every table write,
+both positions stand still while a register push or a pop has the queue
+port, and each position loads its entry's bits a cycle ahead.
 
-Releases 1.0, 1.1, 2.0, 2.1, 3.0, 3.1 and 3.2 are signed off and are
+Releases 1.0, 1.1, 2.0, 2.1, 3.0, 3.1, 3.2 and 3.3 are signed off and are
 rebuilt from their commits, and the figures of the earlier ones stay in
 their release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 `runs/release-2.0.rst`, `runs/release-2.1.rst`, `runs/release-3.0.rst`,
-`runs/release-3.1.rst`):
+`runs/release-3.1.rst`, `runs/release-3.2.rst`):
 
 | Release | Commit | Closing run | Rebuild in a clone of that commit |
 |---|---|---|---|
@@ -122,13 +131,14 @@ their release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 | 3.0 | 72c17a2 | X1, rebuilt as X2 | `make eco`, then `make handoff` |
 | 3.1 | 1601c3b | Y2 (after Y1), rebuilt as Y3 | `make eco`, then `make handoff` |
 | 3.2 | 915bec0 | Z3 (after Z1 and Z2), rebuilt as Z4 | `make eco`, then `make handoff` |
+| 3.3 | the commit named in `runs/release-3.3.rst` | A5 (after A2 to A4), rebuilt as A6 | `make eco`, then `make handoff` |
 
 `make signoff` at the commit of an earlier release rebuilds and signs off
 that release. Its lock check then fails if the clone stands beside a lock
 of a later release, whose bench, vectors, power goal or locked levels are
 newer, and its record check fails against the rows of a later
 `runs/signoff.csv`; the release records hold the verdicts that the lock of
-their own time gave. A tag (`v1.0`, `v1.1`, `v2.0`, `v2.1`, `v3.0`, `v3.1`, `v3.2`) is
+their own time gave. A tag (`v1.0`, `v1.1`, `v2.0`, `v2.1`, `v3.0`, `v3.1`, `v3.2`, `v3.3`) is
 made on each release commit at hand-off; the repository itself holds no tag.
 The scripts of release 1.1's ECO `eco1` left the tree with commit 521dbe3
 and run at commit aee8977. No metal-only change has been made yet: the
@@ -145,11 +155,12 @@ flip-flops: the dispatcher's round flag and registered event, and the
 `srch_regs`, `srch_sched` and `srch_sched_sweeper` only, release 3.1
 `srch_sched` and `srch_sched_sweeper`, with the new module
 `srch_sched_sweep_position`, and release 3.2 those three modules.
+Release 3.3 changed no RTL.
 
 Three of sign-off's 30 mutants survive the bench, the same three as in
-releases 2.0 to 3.1, and none of them can change an output in functional
+releases 2.0 to 3.2, and none of them can change an output in functional
 mode, so no test written from the specification can catch them, and none
-was added for them. In run Z3's mutant check each of them passed every
+was added for them. In run A5's mutant check each of them passed every
 run of the bench.
 
 | Mutant | Why no output changes |
@@ -162,12 +173,13 @@ The first two depend on `scan_en` and `test_mode` staying low, as the
 interface specification requires in `func`. Sign-off's own analysis of
 these mutants did not finish on the whole design, so it counts them as
 survivors. The proofs of `make mutant-proofs` were not run again on
-releases 3.0 to 3.2, whose changes do not touch the three modules.
+releases 3.0 to 3.3, whose changes do not touch the three modules.
 
 What was not checked: the kit's extra DRC rules (left out, as at a release
 of a design of over 10,000 cells, because they take over an hour on this
 core), metal density (left to the chip's fill), the inside of the SRAM
-macros (the kit's black boxes in DRC and LVS), and the chip's real supply
+macros (the kit's black boxes in DRC and LVS; the antenna check reads
+their layout as the kit ships it), and the chip's real supply
 feed points, for which the drop analysis feeds each TopMetal1 strap only
 at its two ends. Pin access through the hand-off abstract was tried only
 with OpenROAD's detailed router in a small trial chip, which reached the
@@ -181,11 +193,22 @@ for an EV-DO sweep position out of step (specification, section Sweeper)
 is derived from the design and not tested, and no test writes the table
 in test mode or shifts the scan chains with the sweeper running.
 
-Known weaknesses of release 3.2: the worst setup path (+0.225 ns) runs
-inside the energy unit, from `drain_lane[1]` through the funnel's lane
-select into a group register, and the worst hold slack is 71 ps, at the
-input `st_1x_time[5]` into the 1x system-time register
-(`runs/z3_worst_paths.txt`). The queue port takes one push a cycle, and a
+Known weaknesses of release 3.3: the worst setup path (+0.212 ns) runs
+inside the energy unit, from `drain_active` into `group_i[0][18]`, and the
+worst hold slack is 63 ps, from the EV-DO sample buffer's capture register
+`u_sram_high/u_capture/data[3]` into the scan input of
+`u_sram_low/u_capture/data[4]` (`runs/a5_worst_paths.txt`). The block's
+input ports have no antenna diode of their own, and one of them is a miss
+of release 3.3: the hold buffer `hold29376` on the input port net
+`dec_in_data[88]` has a ratio of 204.6 on Metal3 against the limit of 200
+(A5), and its net was at 204.0 in release 3.2 (A1), 202.3 in A2 and under
+the limit in A3, so its ratio follows its route. Diodes at the block's
+ports were not added, since the change was asked for at the SRAMs; in the
+chip the driver of the net joins the pin from outside. Two SRAM pins'
+diodes stand beyond 40 um of the pin's place (the farthest 44.8 um), where
+the sites nearer were taken when a repair moved the pin to a new net. The
+antenna check names each failing gate by its position only, not by its
+net, and takes about 15 minutes. The queue port takes one push a cycle, and a
 1x push goes ahead of an EV-DO push, so once the two sweep positions are
 out of step after a wait on a full queue, an EV-DO sweep can take up to
 66 cycles longer while its pushes wait behind 1x pushes, until the
@@ -199,14 +222,16 @@ where a stricter wait counts 27), which was left as it is so that the
 workload's activity for power and its signature do not change. The repair
 stage mends a tie net that the extractor leaves open by letting the
 island's tie cells trade places, a remedy for the one case seen in
-release 3.1 (island 115). The Liberty models of release 3.2 carry its own
+release 3.1 (island 115) and seen again in runs A3 (island 38) and A5
+(island 181). The Liberty
+models of release 3.3 carry its own
 clock latency, and those of earlier releases must not be used with this
 netlist (integration notes, section Hand-off views).
 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff`
-from the repair stage's final database (`make eco`), those of release 3.2
+from the repair stage's final database (`make eco`), those of release 3.3
 at its commit. The views of earlier releases are written by `make
 handoff` in a clone of their commits. The spare cells are in the
 GDS and the netlist, and no spare reaches a port, so the timing models
@@ -249,7 +274,10 @@ off. The project's own scripts cover what the command does not: the scan
 shift simulation (`make scan-shift`), the four-state reset check (`make
 xcheck`), the floorplan, scan and spare-cell targets on the placed and
 final databases (`make check-floorplan`, `make check-floorplan-final`), the
-SRAMs' early clock on the final database (`make check-clocks`), the kit
+SRAMs' early clock on the final database (`make check-clocks`), the
+antenna rule on the final GDS with the SRAMs' own layout (`make
+check-antenna`, the kit's antenna deck with a diode counted on a layer
+only where the metal up to that layer joins it to the gate), the kit
 separation of the two netlists (`make check-netlists`), the map of the
 reference's macros and clock cells to SG13G2 (`make check-map`), the
 per-unit cell table of the specification (`make check-unit-table`) and the
@@ -268,7 +296,7 @@ This runs the model's self-test, `signoff run signoff/srch.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement,
 `signoff run --early` on the placed SG13G2 database and on the synthesized
 sky130hd netlist, the floorplan check, the netlist check and the map
-check, each with its failing case. `.ci/run` installs what it uses and
+check, each with its failing case, and the antenna check's failing case. `.ci/run` installs what it uses and
 calls it.
 
 `make signoff` rebuilds the SG13G2 block from a clean checkout to GDS,
