@@ -12,9 +12,9 @@ check, reading the SRAMs' abstracts, passed. Its RTL, ports, pins,
 outline, constraints and islands are those of release 3.2, and it is the
 base for later metal-only changes. Its figures come from run A5
 (``a1-a6-release-3.3-closing-run.rst``) and ``signoff run
-signoff/srch.toml --record`` on its final database. Release 3.3 is the
-commit that landed this record's first version; the next commit only
-names it. A tag (``v3.3``) is made on the release commit at hand-off; the
+signoff/srch.toml --record`` on its final database. Release 3.3 is
+commit 7aa2342, which landed this record's first version; the next commit
+only names it. A tag (``v3.3``) is made on the release commit at hand-off; the
 repository itself holds no tag.
 
 Changes
@@ -42,7 +42,7 @@ Changes
    * - 2323c86
      - the diodes' pins in the order in which the block's instances are
        read, so that a rebuild places the diodes as the closing run did
-   * - the release commit
+   * - 7aa2342
      - ``signoff.csv`` from A5, and the documents and run records
 
 No RTL, constraint, existing test or vector changed. The flow's settings changed
@@ -76,8 +76,9 @@ Verdicts
        handoff`` with its checks, on A5's build
      - every check passed, and every failing case failed
    * - ``srch_sky130``
-     - ``make signoff-srch_sky130``
-     - not run for this release, whose RTL is release 3.2's
+     - ``make signoff-srch_sky130`` in A5's clone
+     - PARTIAL, 11 passed, layout and timing not run on a
+       synthesized-only netlist
    * - rebuild
      - run A6: ``make eco`` in a second clean clone of commit 2323c86
      - final netlist and DEF equal to A5's, byte for byte; no clean

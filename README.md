@@ -89,14 +89,14 @@ release 3.3 (A5) 19.78 pJ.
 
 ## Status
 
-Release 3.3 is the commit that brings this README to it, with run A5 as
-its closing run (`runs/release-3.3.rst`). A5 gave SIGNOFF PASS (29
+Release 3.3 is commit 7aa2342, with run A5 as its closing run (`runs/release-3.3.rst`). A5 gave SIGNOFF PASS (29
 passed), and `signoff run signoff/srch.toml --release` on its build SIGNOFF
 PASS with 30 passed and the record 18 of 18; every own check passed but
 `make check-antenna`, which fails on one miss, the input port net
 `dec_in_data[88]` at 204.6 on Metal3 against 200 (below). Run A6, `make
 eco` in a second clean clone of commit 2323c86, wrote the same final
-netlist and DEF as A5. No clean `make signoff` of release 3.3 was run.
+netlist and DEF as A5. `make signoff-srch_sky130` in A5's clone gave
+SIGNOFF PARTIAL with its 11 function and logic checks passed. No clean `make signoff` of release 3.3 was run.
 Commit 2323c86 holds every flow input of release 3.3; the later commits
 change only documents and run records, `signoff.csv` among them. Release 3.3 changes no RTL: it lays release 3.2's RTL out anew
 with an antenna diode beside every SRAM input and every gate that an SRAM
@@ -131,7 +131,7 @@ their release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 | 3.0 | 72c17a2 | X1, rebuilt as X2 | `make eco`, then `make handoff` |
 | 3.1 | 1601c3b | Y2 (after Y1), rebuilt as Y3 | `make eco`, then `make handoff` |
 | 3.2 | 915bec0 | Z3 (after Z1 and Z2), rebuilt as Z4 | `make eco`, then `make handoff` |
-| 3.3 | the commit named in `runs/release-3.3.rst` | A5 (after A2 to A4), rebuilt as A6 | `make eco`, then `make handoff` |
+| 3.3 | 7aa2342 | A5 (after A2 to A4), rebuilt as A6 | `make eco`, then `make handoff` |
 
 `make signoff` at the commit of an earlier release rebuilds and signs off
 that release. Its lock check then fails if the clone stands beside a lock
